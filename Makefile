@@ -1,0 +1,132 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := puffin_tof
+BUILD := build/$(DESIGN)
+IHP := build/$(DESIGN)_ihp
+VIEWS := build/views
+STAMPS := build/stamps
+
+OPENROAD := openroad -threads 4 -exit -no_init
+YOSYS := TMPDIR=/tmp yosys
+SIGNOFF := signoff run -j 4
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+IHP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_LIBS := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(IHP_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL := $(call rtl_of,designs/$(DESIGN).json)
+IHP_RTL := $(call rtl_of,designs/$(DESIGN)_ihp.json)
+COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
+
+.PHONY: all views synth floorplan pdn place groute ihp-synth ihp-sta power-sources early bench clean
+
+all: groute ihp-sta
+
+# CONTENT STAMPS
+# A stamp holds the md5 of each input and the command of its stage, and is
+# replaced only when that changes, so a stage is redone for new content and
+# never for a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# RUN-TIME VIEWS
+views: $(VIEWS)/$(SRAM).lib
+
+$(STAMPS)/views.md5: FORCE
+	$(call stamp,flow/views.tcl $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,tclsh flow/views.tcl)
+
+$(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).lef &: $(STAMPS)/views.md5
+	tclsh flow/views.tcl
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth.md5: FORCE $(VIEWS)/$(SRAM).lib
+	$(call stamp,flow/synth.tcl designs/$(DESIGN).json $(RTL) $(VIEWS)/$(SRAM).lib $(SKY130_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(BUILD)/logs
+	$(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -A1 "cells$$" $(BUILD)/reports/synth_stat.txt | grep "cells$$"
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before and writes its own, from the
+# repository root, with its log in the stage folder.
+define stage
+$(STAMPS)/$(1).md5: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(2) $(COMMON) $(3),$(OPENROAD) flow/$(1).tcl)
+
+$(BUILD)/$(4): $(STAMPS)/$(1).md5
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/$(1).tcl > $(BUILD)/logs/$(basename $(4)).log 2>&1 || { tail -20 $(BUILD)/logs/$(basename $(4)).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/1_synth.v,,2_floorplan.odb))
+$(eval $(call stage,pdn,$(BUILD)/2_floorplan.odb,,3_pdn.odb))
+$(eval $(call stage,place,$(BUILD)/3_pdn.odb,,4_place.odb))
+$(eval $(call stage,groute,$(BUILD)/4_place.odb,scripts/layout_picture.py,5_groute.odb))
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+groute: $(BUILD)/5_groute.odb
+
+# IHP REFERENCE
+# Yosys maps the netlist, then the resizer replaces ABC's buffers by trees sized
+# for the loads, since the reference is never placed.
+ihp-synth: $(IHP)/1_synth.v
+
+$(STAMPS)/ihp-synth.md5: FORCE
+	$(call stamp,flow/ihp/synth.tcl designs/$(DESIGN)_ihp.json $(IHP_RTL) $(IHP_LIBS),$(YOSYS) -c flow/ihp/synth.tcl)
+
+$(IHP)/1_yosys.v: $(STAMPS)/ihp-synth.md5
+	@mkdir -p $(IHP)/logs
+	$(YOSYS) -c flow/ihp/synth.tcl > $(IHP)/logs/1_yosys.log 2>&1 || { tail -20 $(IHP)/logs/1_yosys.log; exit 1; }
+	@grep -A1 "cells$$" $(IHP)/reports/synth_stat.txt | grep "cells$$"
+
+$(STAMPS)/ihp-repair.md5: FORCE $(IHP)/1_yosys.v
+	$(call stamp,flow/ihp/repair.tcl $(IHP)/1_yosys.v constraints/$(DESIGN)_ihp_func.sdc,$(OPENROAD) flow/ihp/repair.tcl)
+
+$(IHP)/1_synth.v: $(STAMPS)/ihp-repair.md5
+	$(OPENROAD) flow/ihp/repair.tcl > $(IHP)/logs/1_repair.log 2>&1 || { tail -20 $(IHP)/logs/1_repair.log; exit 1; }
+	@cat $(IHP)/reports/repair_stat.txt
+
+ihp-sta: $(IHP)/reports/sta.txt
+
+$(STAMPS)/ihp-sta.md5: FORCE $(IHP)/1_synth.v
+	$(call stamp,flow/ihp/sta.tcl $(IHP)/1_synth.v constraints/$(DESIGN)_ihp_func.sdc $(IHP_LIBS),sta -no_init -exit flow/ihp/sta.tcl)
+
+$(IHP)/reports/sta.txt: $(STAMPS)/ihp-sta.md5
+	@mkdir -p $(IHP)/logs $(IHP)/reports
+	sta -no_init -exit flow/ihp/sta.tcl 2>&1 | tee $(IHP)/logs/sta.log | grep "^setup\|^unconstrained\|^IHP STA"
+	@grep -q "^IHP STA PASS" $(IHP)/logs/sta.log
+	cp $(IHP)/logs/sta.log $@
+
+# SIGN-OFF
+# The feed points of signoff/$(DESIGN).toml come from the power grid
+power-sources: $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 || { tail -20 $(BUILD)/logs/power_sources.log; exit 1; }
+	@cat $(BUILD)/reports/power_sources.toml
+
+early: $(BUILD)/4_place.odb $(IHP)/1_synth.v
+	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/4_place.odb
+	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --early $(IHP)/1_synth.v
+
+bench:
+	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+clean:
+	rm -rf $(BUILD) $(IHP) $(VIEWS) $(STAMPS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_ihp \
+		build/signoff/$(DESIGN).early build/signoff/$(DESIGN)_ihp.early build/signoff/$(DESIGN).bench

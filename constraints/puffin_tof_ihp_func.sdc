@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name clk -period 12.475 [get_ports clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Functional operation: no scan shift, so every flip-flop takes its D input
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional operation: the reset synchronizers drive the core and ring resets
+set_case_analysis 0 [get_ports test_mode]
+
+# ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.0 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# HIT LANES
+set hit_in [get_ports {hit*_data* hit*_valid}]
+set_input_delay {*}$core -max 5.0 $hit_in
+set_input_delay {*}$core -min 0.0 $hit_in
+set_output_delay {*}$core -max 5.0 [get_ports hit*_ready]
+set_output_delay {*}$core -min 0.0 [get_ports hit*_ready]
+
+# SEEDS
+set seed_in [get_ports {seed_data* seed_valid}]
+set_input_delay {*}$core -max 6.8 $seed_in
+set_input_delay {*}$core -min 0.0 $seed_in
+set_output_delay {*}$core -max 6.8 [get_ports seed_ready]
+set_output_delay {*}$core -min 0.0 [get_ports seed_ready]
+
+# TRIGGER WORD
+set_output_delay {*}$core -max 5.6 [get_ports trg_*]
+set_output_delay {*}$core -min 0.0 [get_ports trg_*]
+
+# EVENT BUS
+set_input_delay {*}$core -max 6.2 [get_ports evi_*]
+set_input_delay {*}$core -min 0.0 [get_ports evi_*]
+set_output_delay {*}$core -max 5.6 [get_ports evo_*]
+set_output_delay {*}$core -min 0.0 [get_ports evo_*]
+
+# REGISTER RING
+set_input_delay {*}$ring -max 40.0 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 40.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
+
+# SCAN PORTS
+# The reference netlist is never stitched, so scan_in drives nothing and
+# scan_out is tied low. Both keep 40% of the core period, as in the sky130
+# block's functional operation.
+set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# RESETS
+# Both resets assert asynchronously and are released through their own
+# synchronizers. The assertion must reach the synchronizer flip-flops within
+# one core cycle, and no hold check applies to an asynchronous input.
+set_max_delay 12.475 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# RING CROSSING
+# clk and ring_clk are asynchronous. Every path between them is a request or
+# acknowledge into a two-flop synchronizer, or an address, data or response
+# word held stable from before its request or acknowledge rises. One core
+# cycle keeps each word settled before the synchronized handshake uses it,
+# and hold does not apply between unrelated clocks.
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
