@@ -29,15 +29,35 @@ class Clocks:
         self.ring_low = ring_low_ps
         self.ring = ring_high_ps + ring_low_ps
         self.phase = ring_phase_ps
+        self.pause = None
+
+    def hold_core_clock(self, first, last):
+        """clk stays low from the drive slot of ring cycle first to that of ring cycle last.
+
+        The rising edge that falls in the pause comes at its end, and every later edge moves with it.
+        """
+        begin = self.ring_drive(first)
+        end = self.ring_drive(last)
+        edge = -(-(begin - self.clk_low) // self.clk) + 1
+        if self.clk_low + (edge - 1) * self.clk == begin:
+            raise RuntimeError("the core clock pause starts on a clk edge")
+        self.pause = (edge, end)
 
     def core_edge(self, n):
+        if self.pause is not None and n >= self.pause[0]:
+            return self.pause[1] + (n - self.pause[0]) * self.clk
         return self.clk_low + (n - 1) * self.clk
 
     def core_drive(self, n):
         return self.core_edge(n) + self.clk // 4
 
     def core_cycle(self, t):
-        return (t - self.clk_low) // self.clk + 1
+        if self.pause is None:
+            return (t - self.clk_low) // self.clk + 1
+        edge, end = self.pause
+        if t >= end:
+            return edge + (t - end) // self.clk
+        return min((t - self.clk_low) // self.clk + 1, edge - 1)
 
     def ring_edge(self, m):
         return self.phase + (m - 1) * self.ring
@@ -68,6 +88,7 @@ class Run:
             "print_latency": 0,
             "ring_done_epoch": -1, "ring_done_cycle": 0, "ring_done_count": 0,
             "tail_cycles": 80,
+            "pause_ring_cycle": -1, "pause_ring_cycles": 0,
         }
         self.resets = []
         self.epochs = []
@@ -75,7 +96,8 @@ class Run:
         self.ring_runs = []
         self.channels = [dict() for _ in range(model.STATIONS)]
         self.knots = [dict() for _ in range(model.STATIONS)]
-        self.groups_allowed = False
+        self.sweeps = []
+        self.pause = None
 
         # Both resets start high and fall at a ring edge, so that every flip-flop, including those on
         # gated clocks, sees the falling reset edge in a two-state simulator.
@@ -172,6 +194,14 @@ class Run:
         self.params["ring_done_epoch"] = epoch
         self.params["ring_done_cycle"] = cycle
         self.params["ring_done_count"] = len(self.ring_runs)
+
+    def hold_core_clock(self, first, cycles):
+        """Stop clk for some ring cycles; frames that would raise their request in that time find the
+        acknowledge of the frame before still high."""
+        self.clocks.hold_core_clock(first, first + cycles)
+        self.pause = (first, first + cycles)
+        self.params["pause_ring_cycle"] = first
+        self.params["pause_ring_cycles"] = cycles
 
     # configuration
 
@@ -319,25 +349,34 @@ def track_traffic(run, geometry, epoch, start, crossings, first_tag=0, pair_rate
         tag = (first_tag + x) & 0xFF
         beta = rng.uniform(*beta_range)
         begin = rng.randrange(0, 150)
-        bars = [rng.choice(geometry.bars[s]) for s in range(model.STATIONS)]
-        forced = set()
-        for s, (bar, low, high) in (force or {}).items():
-            if low <= cycle <= high:
-                bars[s] = bar
-                forced.add(s)
+        # a forced bar carries no other hits, so only the forced ends meet its channel words
+        reserved = [set(bar for bar, _, _, _ in (force or {}).get(s, ())) for s in range(model.STATIONS)]
+        free = [[b for b in geometry.bars[s] if b not in reserved[s]] for s in range(model.STATIONS)]
+        bars = [rng.choice(free[s]) for s in range(model.STATIONS)]
+        forced = {}
+        for s, windows in (force or {}).items():
+            for bar, low, high, order in windows:
+                if low <= cycle <= high:
+                    bars[s] = bar
+                    forced[s] = order
         for s in stations:
             if any(low - 40 <= cycle <= high + 2 for low, high in quiet.get(s, ())):
                 continue
             roll = 0.0 if s in forced else rng.random()
             times = geometry.bar_hit(s, bars[s], beta, begin, epoch, force_positions if s in forced else None)
             offers = [cycle + rng.randrange(hit_spread + 1) for _ in range(2)]
-            if times is not None and roll < pair_rate:
+            if s in forced:
+                # both ends in consecutive cycles, so the lane offers a hit in every cycle
+                if times is None:
+                    raise RuntimeError("%s: no forced bar hit at cycle %d" % (run.name, cycle))
+                run.pair(epoch, s, tag, bars[s], times[0], times[1], (cycle, cycle + 1), forced[s])
+            elif times is not None and roll < pair_rate:
                 order = rng.choice([(0, 1), (1, 0)])
                 run.pair(epoch, s, tag, bars[s], times[0], times[1], sorted(offers), order)
             elif times is not None and roll < pair_rate + lone_rate:
                 end = rng.randrange(2)
                 run.single(epoch, s, tag, bars[s], end, times[end], offers[0])
-            others = [b for b in geometry.bars[s] if b != bars[s]]
+            others = [b for b in free[s] if b != bars[s]]
             if others and s not in forced and rng.random() < noise_rate:
                 bar = rng.choice(others)
                 end = rng.randrange(2)
@@ -346,7 +385,7 @@ def track_traffic(run, geometry, epoch, start, crossings, first_tag=0, pair_rate
             seed_cycle = cycle + seed_delay
             if any(low - 26 <= seed_cycle <= high + 2 for low, high in seed_quiet):
                 continue
-            mask = 0xF if rng.random() < mask_rate else rng.randrange(16)
+            mask = 0xF if rng.random() < mask_rate or forced else rng.randrange(16)
             run.seed(epoch, seed_cycle, (tag + seed_tag_shift) & 0xFF, id_base + x, mask, bars)
     return start + 2 * crossings
 
@@ -404,6 +443,17 @@ def core_states(run, starts):
                     state = "reset"
                 elif state == "alive":
                     state = "unknown"
+        if run.pause is not None:
+            # The frame whose request rises just before the pause has its acknowledge raised and held while
+            # clk stands, so the frames after it find the handshake busy until the core runs again.
+            first, last = run.pause
+            request = start + 10
+            if first < request <= last:
+                state = "busy" if state == "alive" else "mixed"
+            elif first - 9 <= request <= first - 2 or request == first or last < request < last + 6:
+                state = "mixed"
+            if state == "mixed":
+                raise RuntimeError("%s: ring frame at %d meets the core clock pause" % (run.name, start))
         states.append(state)
     return states
 
@@ -422,7 +472,8 @@ def evaluate(run):
     changes = [[] for _ in run.epochs]
     exact_stalls = True
     stall_count = [0] * model.STATIONS
-    for start, outcome, state in zip(starts, results, states):
+    sweep_of_frame = {sweep["frame"]: sweep for sweep in run.sweeps}
+    for frame, (start, outcome, state) in enumerate(zip(starts, results, states)):
         effect = outcome["effect"]
         if effect is None:
             continue
@@ -435,6 +486,11 @@ def evaluate(run):
             exact_stalls = False
         if model.MEMORY_BASE <= address <= model.MEMORY_END:
             station, word = model.memory_location(address)
+            sweep = sweep_of_frame.get(frame)
+            if sweep is not None:
+                if action != "write" or (station, word) != (sweep["station"], sweep["word"]):
+                    raise RuntimeError("%s: sweep frame %d is no write of its channel word" % (run.name, frame))
+                sweep.update(epoch=epoch, access=stall_count[station], change=len(changes[epoch]) + 1)
             stall_count[station] += 1
             changes[epoch].append(("stall", station, None, None, window))
             if action == "write":
@@ -443,9 +499,19 @@ def evaluate(run):
                 changes[epoch].append(("mem", station, word, None, window))
         elif action == "write":
             changes[epoch].append(("reg", address, value, None, window))
+    if run.sweeps and not exact_stalls:
+        raise RuntimeError("%s: calibration sweeps need every ring access counted exactly" % run.name)
 
     # the core in each epoch, with every ring effect early, nominal, late and in between
     expected = {"hits": [], "seeds": [], "words": []}
+    hit_offsets = []
+    count = 0
+    for epoch in run.epochs:
+        offsets = []
+        for lane in epoch.hits:
+            offsets.append(count)
+            count += len(lane)
+        hit_offsets.append(offsets)
     memory = [[None] * 512 for _ in range(model.STATIONS)]
     for e, epoch in enumerate(run.epochs):
         reset_options = [None]
@@ -478,18 +544,21 @@ def evaluate(run):
         unsure_stalls(lanes, changes[e], [v["hit_accept"] for v in variants])
         expected["hits"].append(lanes)
         expected["seeds"].append(agree(run, e, [v["seed_accept"] for v in variants]))
-        expected["words"].append(word_rows(run, e, [v["words"] for v in variants]))
+        sweep_seeds = sweep_words(run, e, memory, changes[e], reset_options[0], hit_offsets[e])
+        expected["words"].append(word_rows(run, e, [v["words"] for v in variants], sweep_seeds))
         for change in sorted((ch for ch in changes[e] if ch[0] == "mem"), key=lambda ch: ch[4][1]):
             memory[change[1]][change[2]] = change[3]
     stalls = stall_count if exact_stalls else None
     return starts, results, expected, stalls
 
 
-def place_changes(changes, plan):
+def place_changes(changes, plan, moved=None):
     change_list = []
     stalls = []
-    for kind, first, second, value, (low, nominal, high) in changes:
-        if plan == "low":
+    for position, (kind, first, second, value, (low, nominal, high)) in enumerate(changes):
+        if moved and position in moved:
+            cycle = moved[position]
+        elif plan == "low":
             cycle = low
         elif plan == "high":
             cycle = high
@@ -535,45 +604,70 @@ def agree_lanes(run, epoch, lists):
     return [agree(run, epoch, [v[s] for v in lists]) for s in range(model.STATIONS)]
 
 
-def word_rows(run, epoch, variant_words):
+def sweep_words(run, epoch, memory, changes, reset_at, offsets):
+    """Seeds that read a bar hit of a calibration sweep, with the hit that decides their word.
+
+    The word is the new one if that end took the new channel word and the old one otherwise. Both come from
+    the nominal placement with the sweep's write moved before or after the whole burst of ends.
+    """
+    seeds = {}
+    items = run.epochs[epoch].seeds
+    for number, sweep in enumerate(run.sweeps):
+        if sweep.get("epoch") != epoch:
+            continue
+        low, high = sweep["burst"]
+        target = ("mem", sweep["station"], sweep["word"])
+        for position, (kind, station, word, _, window) in enumerate(changes):
+            if (kind, station, word) == target and position != sweep["change"] and low - 1 <= window[1] <= high + 60:
+                raise RuntimeError("%s: sweep %d meets another write of its channel word" % (run.name, number))
+        words = {}
+        for side, cycle in (("new", low - 1), ("old", high + 60)):
+            change_list, stalls = place_changes(changes, "nominal", {sweep["change"]: cycle})
+            result = model.simulate_epoch(memory, run.epochs[epoch].hits, items, change_list, stalls, reset_at)
+            words[side] = result["words"]
+        station = sweep["station"]
+        lane = run.epochs[epoch].hits[station]
+        for i, (offer, word) in enumerate(items):
+            fields = model.seed_fields(word)
+            crossing = offer - sweep["seed_delay"]
+            if not low <= crossing <= high:
+                continue
+            ends = [k for k, (hit_offer, hit) in enumerate(lane) if crossing <= hit_offer <= crossing + 1
+                    and hit_fields_match(hit, fields["tag"], sweep["bar"], sweep["end"])]
+            if len(ends) != 1 or words["new"][i] is None or words["old"][i] is None:
+                raise RuntimeError("%s: sweep %d seed %d has %d deciding ends" % (run.name, number, i, len(ends)))
+            seeds[i] = (number, offsets[station] + ends[0], words["new"][i][0], words["old"][i][0])
+    return seeds
+
+
+def hit_fields_match(hit, tag, bar, end):
+    fields = model.hit_fields(hit)
+    return (fields["tag"], fields["bar"], fields["end"]) == (tag, bar, end)
+
+
+def word_rows(run, epoch, variant_words, sweep_seeds):
     rows = []
     for i, values in enumerate(zip(*variant_words)):
         present = [v for v in values if v is not None]
         if not present:
-            rows.append({"word": 0, "alt": 0, "group": 0, "cycle": -1, "dropped": 1})
+            rows.append({"word": 0, "alt": 0, "cycle": -1, "dropped": 1, "sweep": -1, "hit": -1})
             continue
-        words = []
-        for v in present:
-            if v[0] not in words:
-                words.append(v[0])
+        words = set(v[0] for v in present)
         cycles = set(v[1] for v in present)
         cycle = cycles.pop() if len(cycles) == 1 else -1
         dropped = 0 if len(present) == len(values) else 2
-        if len(words) == 1:
-            rows.append({"word": words[0], "alt": words[0], "group": 0, "cycle": cycle, "dropped": dropped})
-        elif len(words) == 2 and run.groups_allowed and dropped == 0:
-            rows.append({"word": words[0], "alt": words[1], "group": -1, "cycle": cycle, "dropped": 0})
+        if i in sweep_seeds:
+            sweep, hit, new, old = sweep_seeds[i]
+            if dropped or not words <= {new, old}:
+                raise RuntimeError("%s: epoch %d sweep seed %d has outcomes %s" % (
+                    run.name, epoch, i, " ".join("%08x" % w for w in sorted(words))))
+            rows.append({"word": new, "alt": old, "cycle": cycle, "dropped": 0, "sweep": sweep, "hit": hit})
+        elif len(words) == 1:
+            word = words.pop()
+            rows.append({"word": word, "alt": word, "cycle": cycle, "dropped": dropped, "sweep": -1, "hit": -1})
         else:
-            raise RuntimeError("%s: epoch %d seed %d has outcomes %s" % (run.name, epoch, i,
-                                                                      " ".join("%08x" % w for w in words)))
-    # seeds whose word depends on when a ring write lands form groups; the order must go old to new
-    group = 0
-    last = -10
-    for i, row in enumerate(rows):
-        if row["group"] == -1:
-            if i - last > 4:
-                group += 1
-            row["group"] = group
-            last = i
-    for variant in variant_words:
-        seen_new = {}
-        for row, value in zip(rows, variant):
-            if row["group"] == 0 or value is None:
-                continue
-            if value[0] == row["word"]:
-                seen_new[row["group"]] = True
-            elif seen_new.get(row["group"]):
-                raise RuntimeError("%s: group %d is not ordered old to new" % (run.name, row["group"]))
+            raise RuntimeError("%s: epoch %d seed %d has outcomes %s" % (
+                run.name, epoch, i, " ".join("%08x" % w for w in sorted(words))))
     return rows
 
 
@@ -602,8 +696,8 @@ def write_case(run):
     for e, epoch in enumerate(run.epochs):
         for (offer, word), accept, row in zip(epoch.seeds, expected["seeds"][e], expected["words"][e]):
             seed_lines.append("%d %d %016x %d" % (e, offer, word, accept))
-            word_lines.append("%08x %08x %d %d %d" % (row["word"], row["alt"], row["group"], row["cycle"],
-                                                      row["dropped"]))
+            word_lines.append("%08x %08x %d %d %d %d" % (row["word"], row["alt"], row["cycle"], row["dropped"],
+                                                         row["sweep"], row["hit"]))
     reset_lines = []
     for entry in run.resets:
         reset_lines.append("%d %d %d %d %d %d %d %d" % (
@@ -645,6 +739,7 @@ def write_case(run):
     emit("resets.txt", reset_lines)
     emit("ring_in.txt", ring_in_lines)
     emit("ring_out.txt", ring_out_lines)
+    emit("sweeps.txt", ["%d %d" % (sweep["station"], sweep["access"]) for sweep in run.sweeps])
     return {"cycles": last, "seeds": len(seed_lines), "hits": len(hit_lines), "frames": len(ring_in_lines)}
 
 
@@ -794,12 +889,23 @@ def build_ring():
     frame = run.write(model.ADDR_ENABLE, 0xF)
     phases.append((window_of(frame), model.ADDR_ENABLE, 0xF, "seeds", None))
 
-    # a calibration word of a bar in use changes while both ends of that bar arrive every crossing
+    # the channel word of a bar in use is written four times while its two ends arrive in turn, one hit in
+    # every cycle; the ends alternate in order so that the access cycle meets either end
     bar = geometry.bars[0][1]
     offset, walk = run.channels[0][(bar, 0)]
-    frame = run.write(MEMORY + model.channel_address(bar, 0), model.channel_word(offset + 37, walk))
-    sweep_low, sweep_high = window_of(frame)
-    run.read(MEMORY + model.channel_address(bar, 0))
+    address = MEMORY + model.channel_address(bar, 0)
+    bursts = []
+    for number in range(4):
+        value = (offset + 37 * (1 - number % 2)) & 0xFFFF
+        frame = run.write(address, model.channel_word(value, walk) | (rng.getrandbits(8) << 24))
+        low, high = window_of(frame)
+        burst = (low - 40, high + 16)
+        order = (0, 1) if number % 2 == 0 else (1, 0)
+        run.sweeps.append({"frame": frame, "station": 0, "word": model.channel_address(bar, 0), "bar": bar,
+                           "end": 0, "burst": burst, "seed_delay": 24})
+        bursts.append((bar, burst[0], burst[1], order))
+        phases.append(((low, high), "channel", value, None, None))
+        run.read(address)
     end_cycle = run.idle_after_ring() + 200
 
     # tracks, in phases between the register writes
@@ -808,16 +914,16 @@ def build_ring():
     for w, _, _, kind, station in phases:
         if kind == "hits":
             quiet.setdefault(station, []).append(w)
-    force = {0: (bar, sweep_low - 60, sweep_high + 40)}
-    phases.append(((sweep_low, sweep_high), "channel", None, None, None))
-    changes = sorted(((w[0] + w[1]) // 2, address, value) for w, address, value, _, _ in phases)
+    force = {0: bursts}
+    changes = sorted((((w[0] + w[1]) // 2, address, value) for w, address, value, _, _ in phases),
+                     key=lambda change: change[0])
     edges = [start] + [c - (c - start) % 2 for c, _, _ in changes] + [end_cycle - (end_cycle - start) % 2]
     x = 0
     for index in range(len(edges) - 1):
         while changes and changes[0][0] <= edges[index] + 1:
             _, address, value = changes.pop(0)
             if address == "channel":
-                run.channels[0][(bar, 0)] = ((offset + 37) & 0xFFFF, walk)
+                run.channels[0][(bar, 0)] = (value, walk)
             else:
                 run.registers[0][address] = value & model.REGISTER_MASK[address]
         crossings = (edges[index + 1] - edges[index]) // 2
@@ -825,6 +931,17 @@ def build_ring():
                       quiet=quiet, seed_quiet=seed_quiet, force=force, force_positions=(108, 150),
                       pair_rate=0.5, noise_rate=0.03, seed_every=2)
         x += crossings
+
+    # clk stops just after the core has acknowledged a read, so the two frames after it find the
+    # acknowledge still high; the frames after the pause run normally
+    k = max(run.ring_cursor, run.epoch_cycle_to_ring(0, end_cycle + 120))
+    known = MEMORY + 512 + 255
+    run.read(model.ADDR_ID, at=k)
+    run.read(model.ADDR_THR_HI, at=k + 10)
+    run.read(known, at=k + 20)
+    run.hold_core_clock(k + 11, 25)
+    run.read(model.ADDR_ID, at=k + 40)
+    run.read(known, at=k + 50)
     return run
 
 
@@ -1007,6 +1124,21 @@ def build_reset_min():
         run.write(target, rng.getrandbits(32), at=k)
         run.reset("both", ring=k + j, core_len=CORE_MIN, ring_len=RING_MIN)
         run.read(target, at=k + j + 20)
+
+    # byte 0 at edge 5 after the release: taken after a low at edge 4, dropped after a valid byte there,
+    # where the nine bytes from edge 5 are a complete write frame of their own
+    for lead in (0, 1):
+        probe = words[lead + 1] + 96
+        run.write(probe, rng.getrandbits(32))
+        k = run.ring_cursor + 20
+        run.reset("ring", ring=k, ring_len=RING_MIN)
+        release = k + RING_MIN
+        data = run.frame(model.CMD_WRITE, probe, rng.getrandbits(32))
+        if lead:
+            run.send([0x00] + data, at=release + 3)
+        else:
+            run.send(data, at=release + 4)
+        run.read(probe, at=run.ring_cursor + 12)
     return run
 
 

@@ -296,9 +296,13 @@ def simulate_epoch(memory, hits, seeds, changes=(), stalls=(), reset_at=None, la
                      "write": c + WRITE_DELAY}
             for r in stall_cycles[s]:
                 if r > c:
+                    repeated = times["cal"] == r - 1
                     for key in times:
                         if times[key] >= r:
                             times[key] += 1
+                    # an end held right after its channel-word read reads again in the access cycle
+                    if repeated:
+                        times["cal"] = r
             fields = hit_fields(word)
             channel = constants.at((s, channel_address(fields["bar"], fields["end"])), times["cal"])
             pair_events[times["pair"]].append((s, fields, calibrate(channel, word), times))
@@ -542,8 +546,12 @@ def with_data(frame, value):
     return out
 
 
-def _armed(start, resets, valid_cycles):
-    """A frame is taken only after the node has left reset, ignored four edges and seen valid low."""
+def _armed(start, resets):
+    """A frame is taken only if its byte 0 comes at edge 5 or later after the release of the ring reset.
+
+    Edge 1 samples the bytes driven in cycle release, so byte 0 at edge 5 is driven in cycle release + 4. The
+    low before byte 0 holds for every run, and a run that starts earlier is dropped whole.
+    """
     release = None
     for asserted, released in resets:
         if asserted <= start:
@@ -552,7 +560,7 @@ def _armed(start, resets, valid_cycles):
             release = released
     if release is None:
         return False
-    return any(cycle not in valid_cycles for cycle in range(release + 4, start))
+    return start >= release + 4
 
 
 def ring_node(runs, resets, target, core_states=None, core_resets=()):
@@ -561,14 +569,11 @@ def ring_node(runs, resets, target, core_states=None, core_resets=()):
     runs: list of (start cycle, bytes) with valid high on consecutive cycles, at least one low cycle apart.
     resets: (assert cycle, release cycle) of ring_rst_n, which falls in the middle of the first cycle and
         rises in the middle of the second. The first entry is the reset at the start of the run.
-    core_states: for each run, "alive", "reset" (the core cannot answer this frame) or "unknown" (a core
-        reset meets the handshake).
+    core_states: for each run, "alive", "reset" (the core cannot answer this frame), "busy" (the frame finds
+        the handshake busy and raises no request) or "unknown" (a core reset meets the handshake).
     core_resets: ring cycles in which a core reset returns the registers to their reset values.
     Returns one dict per run: out (list of (valid, byte)), status, kind and effect.
     """
-    valid_cycles = set()
-    for start, data in runs:
-        valid_cycles.update(range(start, start + len(data)))
     pending_core_resets = sorted(core_resets)
     results = []
     for index, (start, data) in enumerate(runs):
@@ -578,7 +583,7 @@ def ring_node(runs, resets, target, core_states=None, core_resets=()):
         length = len(data)
         cuts = [a for a, _ in resets if a >= start]
         first_cut = min(cuts) if cuts else None
-        taken = (length == FRAME_BYTES and _armed(start, resets, valid_cycles)
+        taken = (length == FRAME_BYTES and _armed(start, resets)
                  and (first_cut is None or first_cut > start + FRAME_BYTES))
         state = core_states[index] if core_states else "alive"
         outcome = {"taken": taken, "status": None, "kind": 0, "effect": None, "link": -1, "alt": 0}
@@ -591,7 +596,7 @@ def ring_node(runs, resets, target, core_states=None, core_resets=()):
             lost = first_cut is not None and first_cut < start + 20
             if decoded is None:
                 if state != "alive":
-                    raise RuntimeError("refused ring frame %d near a core reset" % index)
+                    raise RuntimeError("refused ring frame %d near a core reset or a busy handshake" % index)
                 if not lost:
                     frame[8] = STATUS_REFUSED
                     outcome["status"] = STATUS_REFUSED
@@ -599,13 +604,15 @@ def ring_node(runs, resets, target, core_states=None, core_resets=()):
                 cmd, address, kind = decoded
                 if state == "unknown" and kind != "memory":
                     raise RuntimeError("ring frame %d to a register near a core reset" % index)
+                if state == "busy" and cmd != CMD_READ:
+                    raise RuntimeError("ring frame %d: a write that finds the handshake busy" % index)
                 if lost:
                     if cmd == CMD_WRITE:
                         target.write_unknown(address, frame_data(data), -1)
                         outcome["effect"] = ("unknown", address, frame_data(data))
                     else:
                         outcome["effect"] = ("access", address, None)
-                elif state == "reset":
+                elif state in ("reset", "busy"):
                     frame[8] = STATUS_NOT_COMPLETED
                     outcome["status"] = STATUS_NOT_COMPLETED
                     if cmd == CMD_READ:

@@ -89,6 +89,8 @@ module puffin_tof_tb;
   int          ring_done_epoch;
   int          ring_done_cycle;
   int          ring_done_count;
+  int          pause_ring_cycle = -1;
+  int          pause_ring_cycles = 0;
   int          stall_expected [4];
 
   // STIMULUS AND EXPECTED RESULTS
@@ -105,9 +107,12 @@ module puffin_tof_tb;
   int          seed_accept [$];
   logic [31:0] word_new [$];
   logic [31:0] word_old [$];
-  int          word_group [$];
   int          word_cycle [$];
   int          word_dropped [$];
+  int          word_sweep [$];
+  int          word_hit [$];
+  int          sweep_station [$];
+  int          sweep_access [$];
 
   int          reset_kind [$];
   int          reset_mode [$];
@@ -163,7 +168,10 @@ module puffin_tof_tb;
   int          flight_out [$];
   int          lane_free [LANES];
   int          last_dispatch = -1000;
-  bit          group_new [int];
+  int          hit_taken_at [int];
+  int          sweep_cycle [int];
+  int          sweep_edges [3] = '{0, 0, 0};
+  bit          clock_held = 1'b0;
 
   int          stall_seen [4] = '{0, 0, 0, 0};
   int          rate_count = 0;
@@ -253,6 +261,8 @@ module puffin_tof_tb;
         "ring_done_epoch":  ring_done_epoch = value;
         "ring_done_cycle":  ring_done_cycle = value;
         "ring_done_count":  ring_done_count = value;
+        "pause_ring_cycle": pause_ring_cycle = value;
+        "pause_ring_cycles": pause_ring_cycles = value;
         "tail_cycles":      tail_cycles = value;
         "watchdog_cycles":  watchdog_cycles = value;
         "ring_high_ps":     ring_high_ps = value;
@@ -290,18 +300,26 @@ module puffin_tof_tb;
     $fclose(fd);
 
     fd = open_case("words.txt");
-    while ($fscanf(fd, "%h %h %d %d %d", word, alt, a, b, c) == 5) begin
+    while ($fscanf(fd, "%h %h %d %d %d %d", word, alt, a, b, c, d) == 6) begin
       word_new.push_back(word);
       word_old.push_back(alt);
-      word_group.push_back(a);
-      word_cycle.push_back(b);
-      word_dropped.push_back(c);
+      word_cycle.push_back(a);
+      word_dropped.push_back(b);
+      word_sweep.push_back(c);
+      word_hit.push_back(d);
     end
     $fclose(fd);
     if (word_new.size() != seed_word.size()) begin
       $display("BENCH FAIL words.txt and seeds.txt differ in length");
       $fatal(1, "bad case file");
     end
+
+    fd = open_case("sweeps.txt");
+    while ($fscanf(fd, "%d %d", a, b) == 2) begin
+      sweep_station.push_back(a);
+      sweep_access.push_back(b);
+    end
+    $fclose(fd);
 
     fd = open_case("resets.txt");
     while ($fscanf(fd, "%d %d %d %d %d %d %d %d", a, b, c, d, e, f, g, h) == 8) begin
@@ -380,6 +398,7 @@ module puffin_tof_tb;
   task automatic core_clock();
     forever begin
       #((clk_ps - clk_ps / 2) / 1000.0);
+      wait (!clock_held);
       clk = 1'b1;
       #((clk_ps / 2) / 1000.0);
       clk = 1'b0;
@@ -615,23 +634,42 @@ module puffin_tof_tb;
       fail($sformatf("seed %0d gives a word, the model has it dropped by a reset", index));
     if (word_cycle[index] >= 0 && gc - base != word_cycle[index])
       fail($sformatf("seed %0d word in epoch cycle %0d, model %0d", index, gc - base, word_cycle[index]));
-    if (word_group[index] == 0) begin
+    if (word_sweep[index] < 0) begin
       if (trg_data !== word_new[index])
         fail($sformatf("seed %0d (%h) word %h, model %h", index, seed_word[index], trg_data, word_new[index]));
-    end else begin
-      if (trg_data === word_new[index])
-        group_new[word_group[index]] = 1'b1;
-      else if (trg_data !== word_old[index])
-        fail($sformatf("seed %0d word %h, model %h or %h", index, trg_data, word_new[index], word_old[index]));
-      else if (group_new.exists(word_group[index]))
-        fail($sformatf("seed %0d word %h uses the old constants after a later seed used the new", index,
-                       trg_data));
-    end
+    end else
+      check_sweep_word(index);
     words_seen++;
     void'(flight_index.pop_front());
     void'(flight_accept.pop_front());
     void'(flight_dispatch.pop_front());
     void'(flight_out.pop_front());
+  endtask
+
+  // An end accepted in cycle X-2 or later, X being the cycle of the ring write to its channel word, takes
+  // the new word: its read is in X, or is repeated there because the end is held right after it.
+  task automatic check_sweep_word(int index);
+    int          sweep;
+    int          hit;
+    int          offset;
+    bit          took_new;
+    logic [31:0] expected;
+    sweep = word_sweep[index];
+    hit = word_hit[index];
+    if (!hit_taken_at.exists(hit)) begin
+      fail($sformatf("seed %0d word before its end %h was accepted", index, hit_word[hit]));
+      return;
+    end
+    offset = sweep_cycle.exists(sweep) ? hit_taken_at[hit] - sweep_cycle[sweep] : -1000;
+    took_new = offset >= -2;
+    expected = took_new ? word_new[index] : word_old[index];
+    if (trace)
+      $display("sweep %0d seed %0d: end accepted at X%0d, word %h", sweep, index, offset, trg_data);
+    if (trg_data !== expected)
+      fail($sformatf("seed %0d word %h, model %h for its end accepted %0d cycles from the channel write (%s word)",
+                     index, trg_data, expected, offset, took_new ? "new" : "old"));
+    if (offset >= -3 && offset <= -1 && word_new[index] != word_old[index])
+      sweep_edges[offset + 3]++;
   endtask
 
   task automatic core_sample();
@@ -668,9 +706,14 @@ module puffin_tof_tb;
           fail($sformatf("hit %h of lane %0d accepted in epoch cycle %0d, model %0d", hit_word[index], s,
                          base < 0 ? -1 : gc - base, hit_accept[index]));
         lane_taken[s] = 1'b1;
+        hit_taken_at[index] = gc;
       end
-      if (base >= 0 && hit_ready[s] !== 1'b1)
+      if (base >= 0 && hit_ready[s] !== 1'b1) begin
+        for (int k = 0; k < sweep_station.size(); k++)
+          if (sweep_station[k] == s && sweep_access[k] == stall_seen[s])
+            sweep_cycle[k] = gc;
         stall_seen[s]++;
+      end
     end
 
     // seed transfer and the holding-register rule
@@ -694,6 +737,8 @@ module puffin_tof_tb;
     end
 
     // trigger words
+    if (trace && trg_valid === 1'b1)
+      $display("TRG %0d %08h", base >= 0 ? gc - base : -1, trg_data);
     if (trg_valid === 1'b1)
       check_word();
     else begin
@@ -794,6 +839,14 @@ module puffin_tof_tb;
     endcase
   endfunction
 
+  // clk stays low from the drive slot of one ring cycle to that of another
+  task automatic ring_pause();
+    if (rc == pause_ring_cycle)
+      clock_held = 1'b1;
+    if (rc == pause_ring_cycle + pause_ring_cycles)
+      clock_held = 1'b0;
+  endtask
+
   task automatic ring_resets();
     if (ring_release_at == rc) begin
       ring_release_at = -1;
@@ -866,6 +919,7 @@ module puffin_tof_tb;
       #(RING_SLOT_PS / 1000.0);
       ring_out_early = {ring_out_valid, ring_out_data};
       ring_sample();
+      ring_pause();
       ring_resets();
       ring_drive();
       #((ring_high_ps + ring_low_ps - RING_SLOT_PS - 2000) / 1000.0);
@@ -904,6 +958,14 @@ module puffin_tof_tb;
                        stall_seen[s], stall_expected[s]));
     if (accepted_seeds != seed_word.size())
       fail($sformatf("%0d seeds accepted of %0d", accepted_seeds, seed_word.size()));
+    if (sweep_station.size() > 0) begin
+      $display("bench %s: %0d channel writes under traffic met ends at X-3 %0d, X-2 %0d, X-1 %0d times", test_name,
+               sweep_cycle.size(), sweep_edges[0], sweep_edges[1], sweep_edges[2]);
+      if (sweep_cycle.size() != sweep_station.size())
+        fail($sformatf("%0d of %0d channel writes seen on hit_ready", sweep_cycle.size(), sweep_station.size()));
+      if (sweep_edges[0] == 0 || sweep_edges[1] == 0)
+        fail("the channel writes met no end accepted in cycle X-3 or none in X-2");
+    end
     if (rate_epoch >= 0) begin
       $display("FIGURE seed_rate_pct %0d", rate_count * 200 / (rate_hi - rate_lo));
       $display("FIGURE steady_from_ns %0d", int'(rate_from));

@@ -80,9 +80,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout0 <= #(DELAY) mem[addr0_reg];
   end
 
+  // The macro does not define a read of the word that port 0 writes in the same cycle, so that read gives
+  // unknown data here. Otherwise it would hang on the order of the two falling-edge blocks.
   always @(negedge clk1) begin : MEM_READ1
     if (!csb1_reg)
-      dout1 <= #(DELAY) mem[addr1_reg];
+      dout1 <= #(DELAY) (!csb0_reg && !web0_reg && addr0_reg == addr1_reg) ? {DATA_WIDTH{1'bx}} : mem[addr1_reg];
   end
 
 endmodule
