@@ -22,9 +22,10 @@ IHP_LIBS := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL := $(call rtl_of,designs/$(DESIGN).json)
 IHP_RTL := $(call rtl_of,designs/$(DESIGN)_ihp.json)
-COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
+COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
 
-.PHONY: all views synth floorplan pdn place groute ihp-synth ihp-sta power-sources early bench clean
+.PHONY: all views synth floorplan pdn place scan groute ihp-synth ihp-sta power-sources early bench \
+	mutants check-floorplan check-scan scan-flush xcheck stream-match ci clean
 
 all: groute ihp-sta
 
@@ -76,11 +77,13 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/1_synth.v,,2_floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/2_floorplan.odb,,3_pdn.odb))
 $(eval $(call stage,place,$(BUILD)/3_pdn.odb,,4_place.odb))
+$(eval $(call stage,scan,$(BUILD)/4_place.odb,constraints/$(DESIGN)_shift.sdc,4_scan.odb))
 $(eval $(call stage,groute,$(BUILD)/4_place.odb,scripts/layout_picture.py,5_groute.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+scan: $(BUILD)/4_scan.odb
 groute: $(BUILD)/5_groute.odb
 
 # IHP REFERENCE
@@ -120,12 +123,38 @@ power-sources: $(BUILD)/3_pdn.odb
 	$(OPENROAD) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 || { tail -20 $(BUILD)/logs/power_sources.log; exit 1; }
 	@cat $(BUILD)/reports/power_sources.toml
 
-early: $(BUILD)/4_place.odb $(IHP)/1_synth.v
-	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/4_place.odb
+early: $(BUILD)/4_scan.odb $(IHP)/1_synth.v
+	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
 	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --early $(IHP)/1_synth.v
 
 bench:
 	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+mutants:
+	signoff run -j 6 signoff/$(DESIGN).toml --only mutants --out build/signoff/$(DESIGN).mutants
+
+# OWN CHECKS
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt
+	@! grep -q "^FAIL" $(BUILD)/reports/check_floorplan.txt
+
+check-scan: $(BUILD)/4_scan.odb
+	$(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(BUILD)/reports/check_scan.txt
+	@! grep -q "^FAIL" $(BUILD)/reports/check_scan.txt
+
+scan-flush: $(BUILD)/4_scan.odb
+	scripts/scan_flush.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+stream-match: $(IHP)/1_synth.v
+	scripts/stream_match.sh $(BUILD)/6_final.v
+
+# CONTINUOUS INTEGRATION
+# The bench and its mutants on the RTL, then the flow through placement and scan
+# stitching, held to the floorplan and scan targets and to the early sign-off.
+ci: bench mutants xcheck check-floorplan check-scan early ihp-sta
 
 clean:
 	rm -rf $(BUILD) $(IHP) $(VIEWS) $(STAMPS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_ihp \

@@ -65,17 +65,19 @@ set_output_delay {*}$ring -max 40.0 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # SCAN PORTS
-# A chain belongs to one clock, not fixed until stitching, so each scan port is
-# timed against both. In functional operation the ports are static and keep 40%
-# of the core period for the tester side.
-set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$ring -max 5.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$ring -max 5.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring -min 0.0 -add_delay [get_ports scan_out*]
+# Chains 0 to 6 are stitched on clk and chain 7 on ring_clk, so each scan port is
+# timed against its own chain's clock. In functional operation the ports are
+# static and keep 40% of the core period for the tester side.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 5.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 5.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through their own

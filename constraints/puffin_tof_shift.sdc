@@ -67,18 +67,20 @@ set_output_delay {*}$ring -max 40.0 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # SCAN PORTS
-# A chain belongs to one clock, not fixed until stitching, so each scan port is
-# timed against both. The test controller outside takes 40% of the shift period
-# on each side, which leaves 30 ns for the route from the south edge to the
-# ends of a chain.
-set_input_delay {*}$core -max 20.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$ring -max 20.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max 20.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$ring -max 20.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring -min 0.0 -add_delay [get_ports scan_out*]
+# Chains 0 to 6 are stitched on clk and chain 7 on ring_clk, so each scan port is
+# timed against its own chain's clock. The test controller outside takes 40% of
+# the shift period on each side, which leaves 30 ns for the route from the south
+# edge to the ends of a chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 20.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 20.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # Both resets are asynchronous, and with test_mode set they reach every

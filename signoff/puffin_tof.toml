@@ -87,7 +87,7 @@ output_ns = [0.0, 20.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flip-flops and chains are inserted after placement; scan_en is low in functional operation."
+reason = "Scan flip-flops are swapped in before placement and stitched into eight chains after it, which replaces the RTL's tie of scan_out; scan_en is low in functional operation."
 
 # CROSSINGS
 
@@ -284,3 +284,15 @@ sources.VGND = [
   ["met5", 40.820, 2040.000], ["met5", 3169.060, 2040.000],
   ["met5", 40.820, 2067.200], ["met5", 3169.060, 2067.200],
 ]
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["trg_data[31]"]
+reason = "Bit 31 of the trigger word is 0 by the interface specification (Trigger word)."
+
+[[allow]]
+what = "unread_input"
+names = ["seed_data[44]", "seed_data[45]", "seed_data[46]", "seed_data[47]", "seed_data[48]", "seed_data[49]", "seed_data[50]", "seed_data[51]", "seed_data[52]", "seed_data[53]", "seed_data[54]", "seed_data[55]", "seed_data[56]", "seed_data[57]", "seed_data[58]", "seed_data[59]", "seed_data[60]", "seed_data[61]", "seed_data[62]", "seed_data[63]"]
+reason = "Seed bits 63 to 44 are ignored by the interface specification (Track seeds)."

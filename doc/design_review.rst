@@ -1,0 +1,144 @@
+Puffin-TOF design review
+========================
+
+The plan was reviewed twice by readers who had no part in it and were given only the requirements
+and the plan. They worked concrete cases through it and reported only faults they could show.
+Each row gives the failing case, its severity, the fix or the reason for none, and the testbench
+run (``+test=NAME``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first estimate is about 45,000 cells. Choosing ``FIT_LANES`` nearest 36,000 gives one
+       lane, which takes one seed per four cycles, half the required seed rate.
+     - serious
+     - ``FIT_LANES`` is chosen from 2 and 3, the counts that sustain one seed per crossing. A
+       remaining gap corrects the planned size in the plan.
+     - ``workload`` (FIGURE ``seed_rate_pct``), first-synthesis cell count in runs/
+   * - R2
+     - An orphan end of bar 17 at crossing 40 pairs with an end of the same bar 256 crossings
+       later, which carries the same tag. The queue has the same alias after 248 quiet crossings.
+     - serious
+     - Ageing by local time: an age tick every 64 cycles ages pending entries and queue slots and
+       empties those already aged. Entries live 32 to 64 crossings.
+     - ``ageing``
+   * - R3
+     - A fit read and a bar-builder write of one queue word in one cycle, for different tags,
+       returned the new crossing's word as present.
+     - serious
+     - The read takes the written word and reports it present only if the write's tag equals the
+       seed's tag.
+     - ``collision``
+   * - R4
+     - Four constants macros stacked in R0 use 1,666 of about 1,976 um of core height and leave
+       no room for the event-bus channel and the pin escapes.
+     - serious
+     - Macros rotated to 417 x 683 um in two rows with a middle band for all west-to-east
+       traffic; gaps sized from track counts.
+     - first placement and global route; floorplan check in CI
+   * - R5
+     - met4 straps across the macros land in their met4 obstruction.
+     - minor
+     - met4 straps stop at the macro halos; met5 crosses the macros and joins their met4 rings.
+     - power grid stage, sign-off grid check; unconnected-supply check in CI
+   * - R6
+     - A lane that is free only after its fourth read takes seeds every two cycles at two per
+       five cycles.
+     - minor
+     - A lane takes its next dispatch in the cycle of its fourth read.
+     - ``workload`` (``seed_ready`` never low in the steady window)
+   * - R7
+     - The solver had two stages in the text and three in the latency sum.
+     - minor
+     - Three stages throughout.
+     - ``latency`` (FIGURE ``seed_latency_cycles``)
+   * - R8
+     - ``ring_clk`` drifts against ``clk``, so a ring write during the stream-match workload lands
+       a cycle apart in the two netlists.
+     - minor
+     - All ring configuration ends before the first seed of that run.
+     - ``workload``; stream match of the IHP and sky130 netlists
+   * - R9
+     - A frame whose first byte arrives in the first ring cycle after ring reset loses its head,
+       and a later byte is taken as the hop count.
+     - minor
+     - The node ignores ``ring_in`` for four edges after release and drops a frame whose byte 0 it
+       did not see.
+     - ``reset_min``
+   * - R10
+     - A core reset during a pending ring write: the core, out of reset, sees the raised request
+       and writes, while the ring has already answered with an error.
+     - minor
+     - The core's request detector leaves reset in the request-seen state; an error on a write
+       means the outcome is unknown.
+     - ``reset_min``, ``reset_mid``
+   * - R11
+     - Macros placed at 0.8 um above a multiple of 6.9 um never put their met3 pins on a track.
+     - minor
+     - Macro positions are chosen so that their met3 and met4 pins fall on tracks.
+     - floorplan report of pin positions; first detailed route
+   * - R12
+     - The locked cell bar of 72,000 allows twice the planned 36,000.
+     - serious (raised)
+     - None: the bar is a ceiling, since synthesis settings alone move the count by half. The
+       planned 36,000 is tracked in the plan and the README.
+     - cell count in runs/ and the README
+   * - R13
+     - The event-bus channel cannot be kept clear of read traffic from the lower macros.
+     - minor
+     - The bus keeps its met3 tracks; vertical crossings on met2 and met4 are free.
+     - first global route
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Tags 10 and 18 share slot 2. A late bar hit for crossing 10 pairs after crossing 18 has
+       claimed the slot. An unconditional write marks it valid under owner 18, so a seed for
+       crossing 18 fits a time from crossing 10.
+     - serious
+     - A bar hit whose tag is older than the live owner, modulo 256, is dropped whole: no write,
+       no valid bit, no change of the aged bit and no read bypass.
+     - ``collision``
+   * - S2
+     - A ring reset while the core samples a request clears the address and data it is about to
+       use. A core reset after a read acknowledge clears the read data that the node samples.
+     - serious
+     - The address, write-data and read-data holding registers have no reset. The node loads
+       address and data only while the handshake is idle, the core loads read data only when a
+       read executes.
+     - ``reset_min``
+   * - S3
+     - Ends of one bar from two crossings interleave (A10, A11, B10, B11) and no bar hit is formed.
+     - minor
+     - The interface note states the order that the deserializers guarantee: each lane's hits
+       come in non-decreasing crossing order, so both ends of a crossing arrive before any end
+       of a later one. One pending entry per bar then suffices. The outcome of a stream that
+       breaks the order is defined by the same rule.
+     - ``fitrange`` (interleaved ends)
+   * - S4
+     - Negative slopes and quotients beyond the range of 1/beta were undefined and could set the
+       pass flag.
+     - serious
+     - 1/beta is unsigned 4.12. A negative slope gives 0 and a quotient of 16 or more gives
+       0xFFFF, both with the ``range`` flag and the pass flag clear.
+     - ``fitrange``

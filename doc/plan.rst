@@ -1,0 +1,421 @@
+Puffin-TOF plan
+===============
+
+Puffin-TOF is the slow-particle time-of-flight trigger core of the muon-wall trigger ASIC. One core
+serves one sector of the wall: four hodoscope stations of 64 scintillator bars, each bar read at
+both ends, which makes 512 channels. The core turns end hits into bar hits, fits time against path
+length for every track seed from the muon-chamber trigger, and sends one trigger word per seed with
+the measured 1/beta. It also carries the readout block's event bus across its outline.
+
+The design is written once in SystemVerilog and built for two kits. The IHP SG13G2 netlist is the
+reference, synthesized and timed but not laid out again. The sky130hd block is laid out and signed
+off. Only the memory and clock-gate wrappers differ between the kits.
+
+This plan is the specification of the block. What is seen at the ports and in the registers is
+given in the Puffin-TOF interface note, which is binding for the testbench and the reference model.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 80.16 MHz (12.475 ns), twice the bunch clock, at ss, 1.60 V, 100 C with OCV; hold also at ff
+   * - uncertainty
+     - 0.37 ns setup, 0.05 ns hold
+   * - ring clock ``ring_clk``
+     - 10 MHz, asynchronous to ``clk``
+   * - modes
+     - functional (``func``) and scan shift at 20 MHz (``shift``); full scan and clock gating
+   * - input delay
+     - hit lanes 5.0 ns, seeds 6.8 ns, event bus in 6.2 ns
+   * - output delay
+     - event bus out 5.6 ns, trigger word 5.6 ns, hit and seed ready as their inputs
+   * - ring ports
+     - 40 ns
+   * - outline
+     - rectangle, 3:2 wide east-west, 45% starting utilization
+   * - layers
+     - signals on met1 to met4, power grid on met4 and met5
+   * - static IR drop
+     - within 3% per rail, with 6 mW per SRAM macro
+   * - latency
+     - at most 32 core cycles from seed to trigger word without contention
+   * - throughput
+     - one seed per bunch crossing, sustained
+   * - size
+     - about 36,000 standard cells and eight 512x32 SRAMs
+
+Data flow
+---------
+
+A bunch crossing lasts two core cycles (24.95 ns). Hits and seeds carry an 8-bit crossing tag, the
+crossing number modulo 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - module
+     - job
+   * - station front end
+     - 4
+     - ``tof_station``
+     - hit input, calibration, pairing, bar builder, queue write
+   * - queue
+     - 4
+     - ``tof_queue``
+     - bar-hit queue of eight crossings, freshness and ageing
+   * - fit engine
+     - 1
+     - ``tof_fit``
+     - seed unit, ``FIT_LANES`` fit lanes, read schedule, solver, divider, threshold
+   * - ring node
+     - 1
+     - ``tof_ring_node``
+     - register ring in the ``ring_clk`` domain
+   * - ring port and configuration
+     - 1
+     - ``tof_ring_port``, ``tof_config``
+     - core side of the handshake, configuration registers
+   * - event bus
+     - 1
+     - ``tof_event_bus``
+     - two register stages, 136 bits
+   * - time base
+     - 1
+     - ``tof_timebase``
+     - run flag, lane phase, age tick
+
+Station front end
+~~~~~~~~~~~~~~~~~
+
+Each station has one hit lane with one 32-bit end-hit word per cycle. For an end hit accepted in
+cycle c, the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - c+1
+     - input register; channel-word address on constants port 1
+   * - c+2
+     - constants macro read, data after the falling edge
+   * - c+3
+     - read data register, ring-write bypass, walk product (8 x 5 bits)
+   * - c+4
+     - corrected time
+   * - c+5
+     - pairing: read-modify-write of the pending entry of the bar, age tick
+   * - c+6
+     - end-time difference and sum
+   * - c+7
+     - difference times speed (16 x 8 bits)
+   * - c+8
+     - position, clamped to 8 bits
+   * - c+9
+     - path-table address on constants port 0
+   * - c+10
+     - constants macro read
+   * - c+11
+     - read data register
+   * - c+12
+     - knot difference times fraction (17 x 6 bits)
+   * - c+13
+     - path length
+   * - c+14
+     - queue write and freshness update
+
+The pending table is 64 entries of 27 bits in flip-flops, each entry behind its own clock gate. The
+read-modify-write of an entry fits in one cycle, so two ends of one bar in consecutive cycles need
+no bypass and are taken in order.
+
+The ring and the bar builder share constants port 0, and the ring goes first. In a ring cycle the
+stages up to c+9 hold and the later stages take a bubble, so no hit is lost or repeated and
+``hit<s>_ready`` is low for that cycle. While the early stages hold, port 1 is given the address of
+the held c+2 stage, and its read data register does not load, so the held hit reads its channel word
+again at the next edge.
+
+Queue, freshness and ageing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue macro holds bar hits at address ``{tag[2:0], bar}``: eight crossing slots of 64 bars.
+Per slot the queue unit keeps an owner tag, a live bit and an aged bit, and per entry a valid bit
+(8 x 64 flip-flops, one clock gate per slot). A write claims a slot for a newer tag, joins the owner
+with an equal tag, and is dropped whole for an older tag. The drop matters because the pending
+table keeps an end for up to 64 crossings, so a late partner can form a bar hit after a newer
+crossing has taken the slot.
+
+Tags wrap every 256 crossings and a bar can be quiet that long, so state ages by local time. Every
+64 cycles an age tick marks every pending entry and live slot as aged, and empties those that were
+already aged. A write clears the mark. Entries and slots therefore live 32 to 64 crossings, far
+longer than a pairing or the eight-crossing queue window and far shorter than the tag wrap.
+
+Seeds and fit lanes
+~~~~~~~~~~~~~~~~~~~
+
+The seed unit holds up to two seeds and hands the oldest to the lowest-numbered free lane, at most
+one per cycle. A lane reads its four stations in the four cycles after its dispatch and takes its
+next seed in the cycle of its fourth read. In cycle t, lane k reads station (t + k) mod 4, so no two
+lanes read one queue in a cycle and any start cycle works. Two lanes take a seed every two cycles,
+which is one per crossing.
+
+The queue read data is registered beside the macro and then carried one full cycle to the lanes.
+A lane forms L*t and L*L in two stages and updates its five sums once per station in consecutive
+cycles. The sum update for consecutive stations of one track is fixed at one cycle.
+
+Solver, divider and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One solver pipeline is shared by the lanes. Its first two stages form the four products of the
+numerator ``n*SLT - SL*ST`` and the denominator ``n*SLL - SL*SL``, and the third takes the
+differences and the divider's operand multiples. The lanes finish in different cycles because
+their dispatches do, so the solver takes one track per cycle without arbitration.
+
+The divider is radix 4 with precomputed multiples, eight stages with one subtract depth each, for a
+16-bit quotient in 4.12 fixed point. The range cases (negative slope, quotient of 16 or more) and
+the no-fit cases are decided beside it. The threshold stage compares the quotient with THR_LO and
+THR_HI and registers the trigger word.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - seed register
+     - 1
+   * - dispatch
+     - 1
+   * - four reads
+     - 4
+   * - macro read data register
+     - 1
+   * - transport to the lanes
+     - 1
+   * - products
+     - 2
+   * - last sum
+     - 1
+   * - solver
+     - 3
+   * - divider
+     - 8
+   * - threshold and output register
+     - 1
+   * - total
+     - 23
+
+The trigger word of an uncontended seed accepted in cycle c is on ``trg_data`` in cycle c+24,
+within the 32 cycles allowed.
+
+Event bus
+~~~~~~~~~
+
+The readout block's event bus (128 data and 8 sideband bits) crosses the outline west to east with
+its two pipeline stages inside. The two registers have no enable and no reset, so the bus is exactly
+two cycles pin to pin and a core reset never drops or alters a word.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk``. It forwards every byte with a fixed latency of 16 ring cycles
+and executes frames addressed to it by hop count. Accesses reach the core over a four-phase
+request and acknowledge handshake with two-flop synchronizers (``tof_sync``) on request and
+acknowledge. Address, command and write data are held stable from before the request until the
+acknowledge, and the read data from before the acknowledge until the next read. These holding
+registers have no reset, so a reset of one domain never changes what the other domain is about
+to sample. The frame format, the turnaround and the status codes are in the interface note.
+
+Memories
+--------
+
+Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.5 um in R0, port 0 read-write,
+port 1 read-only, read data after the falling edge, typical Liberty only). On IHP the wrapper uses
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` with its BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied
+to 1. Both wrappers give a read latency of one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - port 0 (read-write)
+     - port 1 (read)
+     - contents
+   * - constants C0 to C3
+     - ring reads and writes, path-table reads
+     - calibration
+     - channel words, path-length table
+   * - queue Q0 to Q3
+     - bar-builder writes
+     - fit lanes
+     - bar hits, eight crossings of 64 bars
+
+Rules for every memory:
+
+- read data is registered before any logic;
+- the macros' read-during-write is never used. Same-address cases are resolved by bypass registers,
+  as the interface note states for the queue and for a ring write against a calibration read;
+- half-cycle read paths keep 2.0 ns of setup slack at the slow corner, because the macro has a
+  typical timing model only.
+
+The sky130 macro's read path starts at the falling edge (6.24 ns) and its clock-to-data is at most
+0.53 ns in the typical model, or 0.58 ns with the 10% derate. The read data register beside the
+macro then has about 5 ns of slack, which covers the 2.0 ns margin.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` has a period of 12.475 ns and ``ring_clk`` 100 ns, asynchronous to each other. In
+  ``shift`` both run at 50 ns with ``scan_en`` and ``test_mode`` at 1.
+- Clock gates come only from ``tof_clock_gate`` (sky130 ``sky130_fd_sc_hd__sdlclkp_1``, IHP
+  ``sg13g2_slgcp_1``), with the test enable from ``scan_en``. Gated groups are each pending-table
+  entry, each queue slot's valid bits, each fit lane's sums, the solver and divider stages by
+  valid, and the ring and configuration registers.
+- Each reset asserts asynchronously and is released through a two-flop reset synchronizer in its
+  own domain, bypassed by ``test_mode``. The minimum lengths and what each reset does alone are in
+  the interface note (Resets).
+- Full scan covers every flip-flop except the first stages of synchronizers. There are eight
+  chains, and no chain mixes clocks, so the ``ring_clk`` domain has its own chain. Scan flip-flops
+  are swapped in before placement, so their area and delay count from the start, and the chains
+  are stitched by location after placement.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - ring request
+     - ``ring_clk`` to ``clk``
+     - two-flop synchronizer
+   * - acknowledge
+     - ``clk`` to ``ring_clk``
+     - two-flop synchronizer
+   * - command, address, write data
+     - ``ring_clk`` to ``clk``
+     - held stable under the request
+   * - read data
+     - ``clk`` to ``ring_clk``
+     - held stable under the acknowledge
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - reset synchronizer
+
+The held buses are bounded by ``set_max_delay -ignore_clock_latency`` at one ``clk`` period, so
+they settle before the synchronized strobe is used, with ``set_false_path -hold``.
+
+Timing budgets
+--------------
+
+Port budgets are the specification's and count from the mean clock arrival at the registers, in
+``func`` only. Port drivers are ``sky130_fd_sc_hd__buf_4`` (IHP ``sg13g2_buf_4``) and output loads
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input delay (ns)
+     - output delay (ns)
+     - left for the core (ns)
+   * - hit lanes
+     - west
+     - 5.0
+     - 5.0
+     - 7.1 to the input register, 7.1 from ``hit<s>_ready``
+   * - seeds
+     - north
+     - 6.8
+     - 6.8
+     - 5.3 either way
+   * - event bus in
+     - west
+     - 6.2
+     - 
+     - 5.9 to stage 1
+   * - event bus out
+     - east
+     - 
+     - 5.6
+     - 6.5 from stage 2
+   * - trigger word
+     - east
+     - 
+     - 5.6
+     - 6.5 from the output register
+   * - ring
+     - south
+     - 40
+     - 40
+     - 60 in the ``ring_clk`` domain
+
+The figures left for the core subtract the 0.37 ns setup uncertainty from the period. Every port
+of the list is registered at the boundary, so the budgets carry only wire and buffer delay. The
+seed interface has the least room, which is why the seed pins sit on the north edge right above
+the seed unit.
+
+The scan ports are timed in ``shift`` only, at 20 ns in and out of the 50 ns period, because the
+tester drives them over a short path and a chain's clock is known only after stitching.
+
+Inside the core, the long wires are the queue reads, which run from the macros' read data
+registers through the gap between the Q columns to the fit lanes in the middle band. They have a
+full cycle of their own (the transport stage). The path from a station's queue-write registers to
+its queue macro and the read addresses from the lanes to the macros each cross about half of the
+die within one cycle.
+
+Size
+----
+
+The first estimate was about 45,500 cells, against the planned 36,000. The first full synthesis
+for sky130 (flat, delay-mapped, ``FIT_LANES`` = 2) gave 75,461 cells, the eight SRAMs included,
+and 72,155 without buffers and ties. The IHP reference gave 73,828 cells, or 67,148 without
+buffers. Both have 15,681 flip-flops and 309 clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - synthesized (sky130 cells)
+   * - station front ends
+     - 4 x 7,000
+     - 4 x 6,400
+   * - queues with freshness and ageing
+     - 4 x 1,300
+     - 4 x 1,900
+   * - fit engine: seed unit, lanes, read schedule
+     - 500 + 2 x 2,500
+     - 900 + 2 x 5,600
+   * - solver and divider
+     - 5,000
+     - 7,700 + 14,600
+   * - ring, configuration, time base
+     - 1,500
+     - 700
+   * - event bus
+     - 300
+     - 272
+
+The unit figures come from synthesis of each unit alone, so they add up to less than the flat
+count, which includes the buffers of the whole design. The divider is the largest gap. Its eight
+radix-4 stages each hold three 36-bit subtractors for the precomputed multiples, and every stage
+carries the divisor and its multiples forward.
+
+``FIT_LANES`` is chosen from 2 and 3, the lane counts that sustain one seed per crossing. Three
+lanes add about 6,000 cells (41,400 for the fit engine against 35,400), so 2 is the nearer to
+36,000 and is the design's value. The planned size is corrected to about 75,000 standard cells.
+The design is neither padded nor cut to meet the first plan. The locked cell figure of 72,000
+is twice the first plan, and the sign-off size check allows 1.5 times that figure, 108,000, so
+the synthesized count lies within its bar.
