@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import collections
 import copy
 import os
 import random
@@ -240,6 +241,11 @@ class Run:
         if tot is None:
             tot = self.rng.randrange(32)
         return model.make_hit(tag, bar, end, tot, self.raw_time(station, bar, end, corrected, tot))
+
+    def raw_end(self, tag, bar, end):
+        """An end with any time, for bars whose channel words are not set and whose result does not depend on
+        them."""
+        return model.make_hit(tag, bar, end, self.rng.randrange(32), self.rng.randrange(4096))
 
     @staticmethod
     def insert(items, cycle, word):
@@ -536,7 +542,7 @@ def evaluate(run):
                     try:
                         result = model.simulate_epoch(memory, epoch.hits, epoch.seeds, change_list, stalls,
                                                       reset_at, hit_start=hit_start)
-                    except TypeError as error:
+                    except (TypeError, model.UnknownConstants) as error:
                         raise RuntimeError("%s: epoch %d uses a constants word that is not known (%s)"
                                            % (run.name, e, error))
                     variants.append(result)
@@ -942,6 +948,19 @@ def build_ring():
     run.hold_core_clock(k + 11, 25)
     run.read(model.ADDR_ID, at=k + 40)
     run.read(known, at=k + 50)
+
+    # Refused frames follow a constants access, and their addresses alias a constants word or a register in
+    # the core's partial decode. Each must leave the word and the register as they were, and must add no
+    # ring access of its own, which the exact hit_ready count would show.
+    registers = (model.ADDR_THR_LO, model.ADDR_THR_HI, model.ADDR_SPEED, model.ADDR_ENABLE)
+    for s, (word_alias, register_alias) in enumerate(((0x1800, 0x0008), (0x3000, 0x2000), (0x9000, 0x0FF8),
+                                                       (0xF000, 0xE000))):
+        word = MEMORY + s * 512 + 128 + rng.randrange(128)
+        run.write(word, rng.getrandbits(32))
+        run.send(run.frame(model.CMD_WRITE, word_alias | (word & 0x7FF), rng.getrandbits(32)))
+        run.read(word)
+        run.send(run.frame(model.CMD_WRITE, register_alias | registers[s], rng.getrandbits(32)))
+        run.read(registers[s])
     return run
 
 
@@ -1173,11 +1192,185 @@ def expect_meeting(run, meetings, epoch=0):
                                % (run.name, outcome, present, station, cycle))
 
 
+def expect_reads(run, expected, log):
+    """expected: seed index -> the stations at which its reads find the bar present; absent at the others."""
+    found = collections.defaultdict(dict)
+    for entry in log:
+        if entry[1] == "read" and entry[3] in expected:
+            found[entry[3]][entry[2]] = entry[6]
+    for index, present in expected.items():
+        seen = found.get(index, {})
+        wanted = {s: s in present for s in range(model.STATIONS)}
+        if seen != wanted:
+            raise RuntimeError("%s: seed %d reads %s, the sweep needs %s" % (run.name, index, seen, wanted))
+
+
+def sweep_start(run, epoch, start):
+    """Index of the first seed of a sweep, which comes after every hit and seed already offered."""
+    items = run.epochs[epoch].seeds + [item for lane in run.epochs[epoch].hits for item in lane]
+    if any(offer >= start for offer, _ in items):
+        raise RuntimeError("%s: a sweep starts at cycle %d, before the traffic ends" % (run.name, start))
+    return len(run.epochs[epoch].seeds)
+
+
+def queue_sweep(run, epoch, start, first_tag, id_base=0):
+    """Every bar of every station pairs, and every valid bit of every queue slot is set alone and kept.
+
+    In each crossing every station writes one bar hit, which claims its slot, and the station under test
+    then writes a second bar, two bits away from the first, into the same slot. The seed of the crossing
+    names the first bar at the station under test, where it must be present, and at the other stations a
+    bar one bit away from the written one, where it must be absent. With one station present the word does
+    not depend on the channel and knot words, which most of these bars lack.
+    """
+    crossings = 8 * model.STATIONS * 64
+    first_seed = sweep_start(run, epoch, start)
+    neighbours = [[0] * 8 for _ in range(model.STATIONS)]
+    expected = {}
+    kept = {}
+    for x in range(crossings):
+        cycle = start + 3 * x
+        tag = (first_tag + x) & 0xFF
+        slot = tag & 7
+        tested = (x + x // 8) % model.STATIONS
+        bars = []
+        for s in range(model.STATIONS):
+            if s == tested:
+                named = x // (8 * model.STATIONS)
+                written = [named, named ^ (3 << (x % 5))]
+                kept[first_seed + x] = (s, tag, written[1], cycle)
+            else:
+                count = neighbours[s][slot]
+                neighbours[s][slot] += 1
+                named = count % 64
+                written = [named ^ (1 << ((count + count // 64) % 6))]
+            bars.append(named)
+            for offset, bar in enumerate(written):
+                order = run.rng.choice([(0, 1), (1, 0)])
+                for step, end in enumerate(order):
+                    run.hit(epoch, s, cycle + 2 * offset + step, run.raw_end(tag, bar, end))
+        run.seed(epoch, cycle + 20, tag, id_base + x, 0xF, bars)
+        expected[first_seed + x] = {tested}
+    if len(run.epochs[epoch].seeds) != first_seed + crossings:
+        raise RuntimeError("%s: the queue sweep does not end the epoch" % run.name)
+    stop = start + 3 * crossings
+
+    def check(log):
+        expect_reads(run, expected, log)
+        outcomes = collections.Counter(entry[6] for entry in log
+                                       if entry[1] == "write" and start <= entry[0] <= stop + 24)
+        if outcomes != {"claim": crossings * model.STATIONS, "set": crossings}:
+            raise RuntimeError("%s: queue sweep writes %s" % (run.name, dict(outcomes)))
+        sets = collections.defaultdict(list)
+        for entry in log:
+            if entry[1] == "write" and entry[6] == "set":
+                sets[(entry[2], entry[3], entry[4])].append(entry[0])
+        for entry in log:
+            if entry[1] == "read" and entry[3] in kept and entry[2] == kept[entry[3]][0]:
+                s, tag, bar, cycle = kept[entry[3]]
+                if not any(cycle <= t < entry[0] for t in sets[(s, tag, bar)]):
+                    raise RuntimeError("%s: seed %d reads before the second bar hit" % (run.name, entry[3]))
+
+    return stop, check
+
+
+def ageing_sweep(run, epoch, start, first_tag, id_base=0):
+    """Every pending entry of every station ages, in eight blocks of one tag each.
+
+    In each block every station leaves an orphan end on eight bars, whose other end comes 67 crossings later
+    and must find the entry forgotten, and sends the two ends of eight other bars 18 to 29 crossings apart,
+    which must still pair. Blocks start 30 cycles before an age tick, so an aged entry meets its partner.
+
+    The late ends alternate in side, after a lead end of another bar, so each comes right after an unpaired
+    end of the other side and its tag. An entry that took every end of its station would pair it.
+    """
+    rng = run.rng
+    orders = [rng.sample(range(64), 64) for _ in range(model.STATIONS)]
+    block = start + (33 - start) % 64
+    first_seed = sweep_start(run, epoch, start)
+    expected = {}
+    partners_of = []
+    orphans_of = []
+    for n in range(8):
+        tag = (first_tag + n) & 0xFF
+        orphans = [orders[s][8 * n:8 * n + 8] for s in range(model.STATIONS)]
+        partners = [orders[s][8 * ((n + 4) % 8):8 * ((n + 4) % 8) + 8] for s in range(model.STATIONS)]
+        for s in range(model.STATIONS):
+            late = rng.randrange(2)
+            lead = orders[s][8 * ((n + 1) % 8)]
+            run.hit(epoch, s, block + 133, run.raw_end(tag, lead, 1 - late))
+            for j in range(8):
+                end = 1 - (late + j) % 2
+                run.hit(epoch, s, block + j, run.raw_end(tag, orphans[s][j], end))
+                run.hit(epoch, s, block + 134 + j, run.raw_end(tag, orphans[s][j], 1 - end))
+                orphans_of.append((s, tag, orphans[s][j], block))
+            # the first end of the last bar has the side of the second end of the first bar
+            sides = [rng.randrange(2) for _ in range(7)]
+            sides.append(1 - sides[0])
+            for j in range(8):
+                run.hit(epoch, s, block + 8 + j, run.raw_end(tag, partners[s][j], sides[j]))
+                run.hit(epoch, s, block + 44 + 4 * j, run.raw_end(tag, partners[s][j], 1 - sides[j]))
+                partners_of.append((s, tag, partners[s][j], block))
+        for j in range(8):
+            for s in range(model.STATIONS):
+                bars = [orphans[t][j] for t in range(model.STATIONS)]
+                bars[s] = partners[s][j]
+                expected[len(run.epochs[epoch].seeds)] = {s}
+                run.seed(epoch, block + 60 + 4 * j, tag, id_base + len(expected), 0xF, bars)
+        for j in range(8):
+            expected[len(run.epochs[epoch].seeds)] = set()
+            run.seed(epoch, block + 160 + 2 * j, tag, id_base + len(expected),
+                     0xF, [orphans[t][j] for t in range(model.STATIONS)])
+        block += 192
+    if len(run.epochs[epoch].seeds) != first_seed + len(expected):
+        raise RuntimeError("%s: the ageing sweep does not end the epoch" % run.name)
+
+    def check(log):
+        expect_reads(run, expected, log)
+        pends = collections.defaultdict(list)
+        pairs = {}
+        previous = {}
+        sides = {}
+        taken = [None] * model.STATIONS
+        for entry in log:
+            if entry[1] == "pend":
+                pends[entry[2:5]].append(entry[0])
+                previous[(entry[0], entry[2])] = taken[entry[2]]
+                taken[entry[2]] = (entry[3], entry[5])
+                sides[(entry[0], entry[2])] = entry[5]
+            elif entry[1] == "pair":
+                pairs.setdefault(entry[2:5], []).append(entry[0])
+                previous[(entry[0], entry[2])] = taken[entry[2]]
+                taken[entry[2]] = None
+        for s, tag, bar, begin in partners_of:
+            first = [t for t in pends[(s, tag, bar)] if begin <= t < begin + 192]
+            second = [t for t in pairs.get((s, tag, bar), ()) if begin <= t < begin + 192]
+            if len(first) != 1 or len(second) != 1:
+                raise RuntimeError("%s: ageing sweep bar %d/%d does not pair once" % (run.name, s, bar))
+            ticks = [t for t in range(first[0] + 1, second[0]) if t % model.AGE_PERIOD == model.AGE_PERIOD - 1]
+            if len(ticks) != 1 or second[0] - first[0] > 60:
+                raise RuntimeError("%s: ageing sweep bar %d/%d pairs %d cycles apart over %d ticks"
+                                   % (run.name, s, bar, second[0] - first[0], len(ticks)))
+        for s, tag, bar, begin in orphans_of:
+            times = [t for t in pends[(s, tag, bar)] if begin <= t < begin + 192]
+            paired = [t for t in pairs.get((s, tag, bar), ()) if begin <= t < begin + 192]
+            if len(times) != 2 or times[1] - times[0] < 130 or paired:
+                raise RuntimeError("%s: ageing sweep orphan %d/%d is not left for 65 crossings" % (run.name, s, bar))
+            before = previous[(times[1], s)]
+            if before is None or before[0] != tag or before[1] == sides[(times[1], s)]:
+                raise RuntimeError("%s: ageing sweep orphan %d/%d follows no unpaired end" % (run.name, s, bar))
+
+    return block, check
+
+
 def build_collision():
     run = Run("collision", 107, ring_phase_ps=83310)
     rng = run.rng
     configure_registers(run, thr_lo=0x1000, thr_hi=0x3000)
     geometry = Geometry(run, 2, segs=(2,))
+    lines = (0, 1, 3, 4)
+    crafted = Crafted(run, lines=lines)
+    if any(bar in geometry.bars[s] for (s, _), bar in crafted.bars.items()):
+        raise RuntimeError("collision: a crafted bar is also a bar of the geometry")
     start = run.idle_after_ring()
     run.ring_done_before(0, start)
     meetings = []
@@ -1272,6 +1465,54 @@ def build_collision():
         meetings.append((s, w, True, "claim" if number < 2 else "other set"))
         base = w + 80
         tag = (tag + 11) & 0xFF
+
+    # The written word replaces the one read, so two-station fits are drawn on crafted bars until every bit
+    # of the word, stuck at either value, would change a trigger word at every station.
+    thresholds = (run.registers[0][model.ADDR_THR_LO], run.registers[0][model.ADDR_THR_HI])
+
+    def trigger(points, used):
+        return model.trigger_word(0, points, used, *thresholds)
+
+    number = 0
+    for s in range(model.STATIONS):
+        missing = {(bit, value) for bit in range(32) for value in (0, 1)}
+        for _ in range(2000):
+            if not missing:
+                break
+            r = rng.choice([t for t in range(model.STATIONS) if t != s])
+            line, line_r = rng.choice(lines), rng.choice(lines)
+            f, mean = crafted.random_point(line)
+            f_r, mean_r = crafted.random_point(line_r)
+            word = (mean << 16) | crafted.length(line, f)
+            reference = (crafted.length(line_r, f_r), mean_r)
+            used = (1 << s) | (1 << r)
+            good = trigger([(word & 0xFFFF, word >> 16), reference], used)
+            found = set()
+            for bit, value in missing:
+                if (word >> bit) & 1 != value:
+                    stuck = word ^ (1 << bit)
+                    if trigger([(stuck & 0xFFFF, stuck >> 16), reference], used) != good:
+                        found.add((bit, value))
+            if not found:
+                continue
+            missing -= found
+            lane = number % 2
+            w = base + 24
+            w += (s - lane - w) % 4
+            crafted.hits(0, r, line_r, f_r, mean_r, tag, base + 1)
+            crafted.hits(0, s, line, f, mean, tag, w - 15)
+            bars = [rng.randrange(64) for _ in range(model.STATIONS)]
+            bars[s] = crafted.bars[(s, line)]
+            bars[r] = crafted.bars[(r, line_r)]
+            if lane == 1:
+                run.seed(0, w - 5, (tag + 1) & 0xFF, 0x70 + number % 16, 0xF, bars)
+            run.seed(0, w - 4, tag, 0x80 + number % 128, used, bars)
+            meetings.append((s, w, True, "claim"))
+            number += 1
+            base += 40
+            tag = (tag + 3) & 0xFF
+        if missing:
+            raise RuntimeError("collision: %d stuck bits of station %d change no fit" % (len(missing), s))
     expect_meeting(run, meetings)
     return run
 
@@ -1337,7 +1578,11 @@ def build_ageing():
             tag = (tag + 1) & 0xFF
             cycle = c0 + 2 * gap + 60
         cycle += 11
-    track_traffic(run, traffic, 0, cycle + 40, 60, first_tag=(tag + 10) & 0xFF, id_base=0x20)
+    stop = track_traffic(run, traffic, 0, cycle + 40, 60, first_tag=(tag + 10) & 0xFF, id_base=0x20)
+
+    # orphans and late partners on every bar of every station
+    _, check = ageing_sweep(run, 0, stop + 60, (tag + 80) & 0xFF, id_base=0x40)
+    check(model_log(run)["log"])
     return run
 
 
@@ -1369,11 +1614,12 @@ class Crafted:
 
     LINES = [(0, 4096, 0), (4096, 8192, 61440), (1000, 1064, 0), (65535, 61439, 30000), (20000, 24096, 36000)]
 
-    def __init__(self, run, stations=range(model.STATIONS)):
+    def __init__(self, run, stations=range(model.STATIONS), lines=range(len(LINES))):
         self.run = run
         self.bars = {}
         for s in stations:
-            for index, (l0, l1, offset) in enumerate(self.LINES):
+            for index in lines:
+                l0, l1, offset = self.LINES[index]
                 bar = 8 * index + 2 * s + 1
                 run.set_knot(s, bar, 2, l0, l1)
                 run.set_channel(s, bar, 0, offset, 0)
@@ -1634,6 +1880,10 @@ def build_barhit():
         case(s, bar, [(0, 0, 1000, 9, 0), (0, 1, 1100, 9, 1), (1, 0, 1200, 9, 2), (1, 1, 1300, 9, 3),
                       (0, 1, 1400, 9, 4)])
         case(s, bar, [(-1, 1, 1500, 9, 0), (0, 0, 1600, 9, 1), (0, 1, 1700, 9, 2)])
+
+    # every bar of every station, and every valid bit of every queue slot
+    _, check = queue_sweep(run, 0, state["cycle"] + 60, (state["tag"] + 4) & 0xFF, id_base=0x80)
+    check(model_log(run)["log"])
     return run
 
 

@@ -98,7 +98,15 @@ def knot_address(bar, seg):
 
 # ARITHMETIC
 
+class UnknownConstants(Exception):
+    """A result depends on a constants word whose contents are not known."""
+
+
+# A constants word that was never written is None, and so is every time and queue word taken from it.
+
 def calibrate(channel, hit):
+    if channel is None:
+        return None
     fields = hit_fields(hit)
     offset = channel & 0xFFFF
     walk = (channel >> 16) & 0xFF
@@ -113,10 +121,14 @@ def bar_position(t0, t1, speed):
 
 
 def queue_word(t0, t1, speed, knot_of_seg):
+    if t0 is None or t1 is None:
+        return None
     p = bar_position(t0, t1, speed)
     seg = p >> 6
     frac = p & 63
     word = knot_of_seg(seg)
+    if word is None:
+        return None
     l0 = word & 0xFFFF
     l1 = (word >> 16) & 0xFFFF
     length = (l0 + (((l1 - l0) * frac) >> 6)) & 0xFFFF
@@ -125,15 +137,19 @@ def queue_word(t0, t1, speed, knot_of_seg):
 
 
 def fit(points):
-    """points: list of (L, tm). Returns (beta_inv, nofit, range)."""
+    """points: list of (L, tm), None where the queue word is not known. Returns (beta_inv, nofit, range)."""
     n = len(points)
+    if n < 2:
+        return 0, 1, 0
+    if any(p is None for p in points):
+        raise UnknownConstants("a fit of %d stations reads a queue word that is not known" % n)
     sum_l = sum(p[0] for p in points)
     sum_t = sum(p[1] for p in points)
     sum_ll = sum(p[0] * p[0] for p in points)
     sum_lt = sum(p[0] * p[1] for p in points)
     num = n * sum_lt - sum_l * sum_t
     den = n * sum_ll - sum_l * sum_l
-    if n < 2 or den == 0:
+    if den == 0:
         return 0, 1, 0
     if num < 0:
         return 0, 0, 1
@@ -369,7 +385,7 @@ def simulate_epoch(memory, hits, seeds, changes=(), stalls=(), reset_at=None, la
                 present = selected and slot.live and slot.owner == tag and (slot.valid >> bar) & 1
                 word = queue_memory[s][(tag & 7) * 64 + bar]
             if present:
-                points[i].append((word & 0xFFFF, (word >> 16) & 0xFFFF))
+                points[i].append(None if word is None else (word & 0xFFFF, (word >> 16) & 0xFFFF))
                 used[i] |= 1 << s
             if trace:
                 log.append((t, "read", s, i, tag, bar, bool(present)))
