@@ -3,6 +3,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# The machine's kit and flow folders, unless the environment names others
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 DESIGN := puffin_tof
 BUILD := build/$(DESIGN)
 IHP := build/$(DESIGN)_ihp

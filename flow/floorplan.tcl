@@ -34,11 +34,11 @@ initialize_floorplan -site unithd \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/make_tracks.tcl
 
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($dbu)}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts $report "OUTLINE"
 puts $report [format "  standard cells      %10.0f um2 (synthesized netlist)" $cell_area]

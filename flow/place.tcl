@@ -102,13 +102,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set core [$block getCoreArea]
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
+set core_box [$block getCoreArea]
+set band_y0 [$core_box yMin]
+set band_y1 [$core_box yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    if {[$box yMin] < ([$core_box yMin] + [$core_box yMax]) / 2} {
       set band_y0 [expr {max($band_y0, [$box yMax])}]
     } else {
       set band_y1 [expr {min($band_y1, [$box yMin])}]
@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
 puts $report "\nEVENT BUS REGISTERS (um)"
 foreach stage {1 2} {
   set flops [set stage$stage]
-  set target [expr {[$core xMin] + $stage * [$core dx] / 3}]
+  set target [expr {[$core_box xMin] + $stage * [$core_box dx] / 3}]
   set xs [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]]
   set median [lindex $xs [expr {[llength $xs] / 2}]]
   puts $report [format "  stage %d: %d registers, placed x %.1f to %.1f, median %.1f, target %.1f" \
@@ -206,7 +206,7 @@ foreach inst [$block getInsts] {
   set kind [expr {[$master isBlock] ? "macros" : [$master getType] eq "CORE_WELLTAP" ? "taps" : "cells"}]
   dict set areas $kind [expr {[dict get $areas $kind] + $area}]
 }
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
 puts $report [format "\nAREA\n  cells %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.1f %%\n" \
   [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] \
   [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
