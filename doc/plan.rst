@@ -419,3 +419,123 @@ lanes add about 6,000 cells (41,400 for the fit engine against 35,400), so 2 is 
 The design is neither padded nor cut to meet the first plan. The locked cell figure of 72,000
 is twice the first plan, and the sign-off size check allows 1.5 times that figure, 108,000, so
 the synthesized count lies within its bar.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wide east-west. The 45% starting utilization counts the
+synthesized standard cells and the eight macros over the core. The core sits 40 um inside the
+die, so the die height H follows from (1.5 H - 80) (H - 80) = (cells + macros) / 0.45, rounded
+up to an even micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized standard cells
+     - 623,599 um2
+   * - eight macros
+     - 2,276,308 um2
+   * - core needed at 45%
+     - 6,444,238 um2
+   * - die
+     - 3210.00 x 2140.00 um (6.87 mm2)
+   * - core
+     - 40.02, 40.80 to 3169.86, 2099.84 um (6,444,466 um2, 45.0%)
+
+These figures come from the first synthesis (run synth-1) and are recomputed by
+``flow/floorplan.tcl`` from each new netlist, so the outline follows the cell area.
+
+Macros
+~~~~~~
+
+Four macros stacked in R0 would leave about 330 um of core height for five channels, too little
+for the event bus and the pin escapes. The macros therefore stand rotated (416.5 um wide,
+683.1 um tall) in two rows, with a middle band between the rows for all west-to-east traffic.
+
+::
+
+   north: seeds, above the capture gap between Q0 and Q1
+   +---+------+----------+------+---------+------+-------+------+----------+
+   |   |  C0  | front    |  C1  | station |  Q0  |capture|  Q1  |          |
+   |   | R270 | ends     | R90  |   gap   | R270 |  gap  | R90  |          |
+   |   +------+          +------+         +------+       +------+  east    |
+   |   middle band: hit and event-bus inputs, event bus stages, seed unit, |
+   |   fit lanes, solver, divider, threshold                      strip    |
+   |   +------+          +------+         +------+       +------+          |
+   |   |  C3  |          |  C2  |         |  Q2  |       |  Q3  |          |
+   |   | R270 |          | R90  |         | R270 |       | R90  |          |
+   +---+------+----------+------+---------+------+-------+------+----------+
+   west: hit0 to hit3 and evi in the middle band, station 0 northmost
+   east: evo in the middle band, trg; south: clocks, resets, ring, scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - column or channel
+     - width (um)
+     - reason
+   * - west channel
+     - 62
+     - rows for the port 0 registers of C0 and C3, whose din0 and dout0 face west
+   * - C0, C3
+     - 416.5
+     - R270, dout1 toward the front ends
+   * - front-end strip
+     - 467
+     - the four front ends; half empty at 520 um in the first global route
+   * - C1, C2
+     - 416.5
+     - R90, dout1 toward the front ends
+   * - station gap
+     - 253
+     - queue writes and ring accesses from the front ends, the heaviest vertical traffic
+   * - Q0, Q2
+     - 416.5
+     - R270, dout1 toward the capture gap
+   * - capture gap
+     - 204
+     - queue read data registers, and the read data running to the lanes
+   * - Q1, Q3
+     - 416.5
+     - R90, dout1 toward the capture gap
+   * - east strip
+     - 478
+     - trigger output and event bus out
+
+The macro rows sit at 45.03 um and 1411.15 um, which leaves a middle band of 683 um. The channel
+widths come from the congestion map of the first global route, where the station and capture
+gaps carried the heaviest vertical traffic at 150 and 100 um while the front-end strip stayed
+half empty. Every macro origin lies 0.15 um past a multiple of 0.68 um, which puts the centre of
+every met3 and met4 signal pin on a met3 track (984 of 984 pins), and is then moved by whole met3
+pitches so that both edges of each macro leave as much of their 6.9 um global-route cells free as
+they can. Rows are cut round each macro with a 10 um halo, and row pieces under 14 um are dropped.
+
+Pins and event bus
+~~~~~~~~~~~~~~~~~~
+
+Pins are placed by edge and interface: hit lanes and event bus in on the west edge within the
+middle band, event bus out and trigger word on the east edge, seeds on the north edge above the
+capture gap, and clocks, resets, ring and scan on the south edge. The event bus runs on met3
+through the middle band, and the placement script holds its first stage near one third and its
+second near two thirds of the core width.
+
+Power grid
+~~~~~~~~~~
+
+- met1 rails on every row;
+- met4 vertical straps 1.6 um wide at a 27.14 um pitch over the standard-cell areas and gaps,
+  stopped at the macro halos, because the macros' met4 obstruction covers most of their area;
+- met5 horizontal straps 1.6 um wide at a 27.2 um pitch across the whole core, joined to each
+  macro's met4 ring stripes;
+- the chip feeds the block at the west and east ends of the met5 straps, which is what the
+  sign-off configuration gives as its power sources.
+
+The static drop budget is 3% of 1.60 V, 48 mV per rail. The macros draw 6 mW each.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use met1 to met4. The power grid uses met4 and met5, and met5 otherwise belongs to the
+chip.

@@ -1,0 +1,87 @@
+# Puffin-TOF
+
+Puffin-TOF is the slow-particle time-of-flight trigger core of a muon-wall trigger ASIC. One core
+serves one sector: four hodoscope stations of 64 bars read at both ends. It calibrates and pairs
+end hits into bar hits, fits time against path length for every track seed, and sends one 32-bit
+trigger word per seed with the measured 1/beta. It also carries the readout block's 136-bit event
+bus across its outline in exactly two cycles. It is configured over a 10 MHz register ring.
+
+The block is built for sky130hd (laid out, to be signed off) and synthesized for IHP SG13G2 as the
+reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
+512x32 SRAMs, and runs at 80.16 MHz.
+
+![placed layout](runs/place-1/layout.png)
+
+**Status: not signed off.** The RTL, the testbench and the flow through placement and scan
+stitching are in place; the clock tree, routing, GDS and the full sign-off run are open.
+
+## Targets and results
+
+Placement, scan and CI figures come from commit `ad4d6e9`, built from a clean checkout by `.ci/run` (41 minutes, all steps passed), in the runs named; runs/runs.rst has the table of runs. Synthesis, bench, mutant and coverage figures are from the same RTL.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz), WNS within 5% (-0.62 ns) | WNS +0.913 ns, TNS 0 (ideal clocks, estimated parasitics) | place-1 |
+| hold at ff_n40C_1v95, placed (ideal clocks) | no violation | WNS +0.157 ns | place-1 |
+| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 1.919 ns, open | place-1 |
+| global route | no overflow | 0 | place-1 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,461 (72,155 without buffers and ties) | synth-1 |
+| seed rate, sustained workload | at least 100% of crossings | 100% | bench |
+| seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
+| IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; routed netlist not run | bench |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | bench |
+| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-1 |
+| IR drop, DRC, LVS, antenna, routed timing | sign-off | not run yet | |
+
+## Test command
+
+```
+.ci/run
+```
+
+It runs `make ci`: the testbench, its mutants and the four-state check on the RTL, synthesis for
+both kits, the floorplan, power grid, placement and scan stitching, the floorplan and scan checks,
+`signoff run --early` on the stitched database and on the IHP netlist, and the IHP setup check.
+
+Other targets: `make groute` (congestion map of the placed design), `make scan-flush` (shift
+through every chain on the stitched netlist), `make stream-match`, `make bench`, `make mutants`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with
+`read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and Tcl, with
+the sky130A and IHP SG13G2 kits under `$PDK_ROOT`. Only SIGNOFF PASS from `signoff run` signs the
+block off.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
+| `tb/` | the top-level testbench and the quiet SRAM model |
+| `model/` | the reference model and the generator of `tests/cases/` |
+| `tests/` | generated cases and the four-state check's bench |
+| `constraints/` | SDC by mode and kit |
+| `flow/` | synthesis and one OpenROAD script per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | plan, interface, design review |
+| `runs/` | run table, run records and pictures |
+
+## Closed and open
+
+Closed:
+
+- specification (doc/plan.rst, doc/interface.rst), reference model, RTL, testbench with twelve
+  runs, both figures meeting their goals, mutants and coverage above their bars;
+- constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup;
+- floorplan, power grid, placement and scan stitching, with CI checks.
+
+Open:
+
+- clock tree, routing, fill, GDS and hand-off views (scripts under test, not yet in the flow);
+- the full `signoff run` in both modes, IR drop, DRC and LVS;
+- the stream match on the routed sky130 netlist;
+- RTL freeze and the stated final outline.
