@@ -16,6 +16,16 @@ From ``reports/place.rpt``::
     scan flip-flops: 15677, plain flip-flops kept: 4
     cells 793471 um2, taps 65952 um2, macros 2276308 um2, utilization 48.7 %
 
+From ``reports/groute.rpt`` of ``make groute``::
+
+    met1            500741        187572           37.46%             0 /  0 /  0
+    met2            668043        233349           34.93%             0 /  0 /  0
+    met3            708396        249114           35.17%             0 /  0 /  0
+    met4            477613         81335           17.03%             0 /  0 /  0
+    Total          2354793        751370           31.91%             0 /  0 /  0
+
+The placed layout is ``place-1/layout.png`` and the congestion map ``place-1/congestion.png``.
+
 The worst setup path runs from the lane phase register through the read schedule to a queue's
 present check (10.45 ns of arrival against 11.36 ns required). It crosses half the die within one
 cycle, as the plan expects.
