@@ -43,7 +43,7 @@ OUTPUT_DELAY = 22
 AGE_PERIOD = 64
 
 
-# FIELD HELPERS
+# FIELD ACCESS
 
 def signed16(value):
     value &= 0xFFFF
