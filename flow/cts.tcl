@@ -1,0 +1,425 @@
+set stage_input build/puffin_tof/4_place.odb
+if {[file exists build/puffin_tof/4_scan.odb]} {
+  set stage_input build/puffin_tof/4_scan.odb
+}
+source flow/common.tcl
+source flow/reports.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $report_dir/cts.rpt w]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, balanced against the
+# registers only through the Liberty insertion delay. Their clock pins are therefore taken
+# off the clock net while the tree is built. Each is then driven by a buffer of its own,
+# placed at the pin and fed from the same net as the leaf buffer of the registers that
+# launch the macro's address and control or capture its read data.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {dlclkp} [$master getName]]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_registers {inst port} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name "[plain_name $inst]/$pin"
+    if {[regexp "^(addr|din|csb|web|wmask)$port\(\\\[|$\)" $pin]} {
+      lappend inputs [sta::find_pin $name]
+    } elseif {[regexp "^dout$port\\\[" $pin]} {
+      lappend outputs [sta::find_pin $name]
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                  [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    set found [sta::sta_to_db_inst $cell]
+    if {$found ne "NULL" && [is_register $found]} {
+      dict set registers $found 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {0 1} {
+    set iterm [$inst findITerm clk$port]
+    dict set macro_clocks $iterm [list [$iterm getNet] [port_registers $inst $port]]
+  }
+}
+dict for {iterm entry} $macro_clocks {
+  $iterm disconnect
+}
+
+# CLOCK GATES
+# A gate drives the root buffer of its own subtree, which the tree builder puts at the
+# centre of the gated registers. Each gate is therefore moved to that centre and given
+# the strongest drive of its family, which keeps the gated net short and its slew low.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst swapMaster $gate_master
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  incr gates
+}
+detailed_placement
+puts $report "clock gates moved to their registers and sized to sdlclkp_4: $gates"
+
+# CLOCK TRUNKS
+# Each clock enters on the south edge. A trunk of buffers no more than 250 um apart takes
+# it to the tree's root point, so that no long wire hangs on the port's driver: clk runs
+# north up the station gap to the middle of the band between the macro rows, ring_clk to
+# the centre of its registers.
+set core [$block getCoreArea]
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+      set band_y0 [expr {max($band_y0, [$box yMax])}]
+    } else {
+      set band_y1 [expr {min($band_y1, [$box yMin])}]
+    }
+  }
+}
+
+proc build_trunk {port target_x target_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x0 [$pin xCenter]
+  set y0 [expr {[[$block getCoreArea] yMin] + 5 * $dbu}]
+  set rise [expr {abs($target_y - $y0)}]
+  set length [expr {$rise + abs($target_x - $x0)}]
+  set stages [expr {int(ceil($length / (250.0 * $dbu))) + 1}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set input $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stages > 1 ? $length * $stage / ($stages - 1) : 0}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($target_y > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($target_x > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $target_y
+    }
+    set buffer [odb::dbInst_create $block $master ${port}_trunk_$stage]
+    set output [odb::dbNet_create $block ${port}_trunk_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return [format "%s: %d trunk buffers over %.0f um to (%.0f, %.0f), %d loads" $port $stages \
+    [expr {$length / double($dbu)}] [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [llength $loads]]
+}
+
+set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+puts $report [build_trunk clk [$clk_pin xCenter] [expr {($band_y0 + $band_y1) / 2}]]
+set xs {}
+set ys {}
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  lappend xs $x
+  lappend ys $y
+}
+puts $report [build_trunk ring_clk [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+# CLOCK TREES
+# The tree builder puts the clock gates, as sinks with the latency of their subtrees, on a
+# tree of their own and balances it against the free registers with delay buffers. A
+# fanout limit of 10 makes its H-tree branch down to small regions, since each branch end
+# otherwise drives 15 cluster buffers over some 400 um. The SDC sets no fanout limit, so
+# this one is lifted again once the tree is built.
+set_wire_rc -clock -layer met3
+set_max_fanout 10 [current_design]
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 50 \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 100 \
+  -repair_clock_nets \
+  -apply_ndr none
+set_max_fanout 100000 [current_design]
+report_cts -out_file $report_dir/cts_tree.rpt
+detailed_placement
+
+# MACROS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from a net of the clk
+# tree with no clock gate above it, so that a macro is never clocked through an enable. A
+# feed longer than 250 um gets repeaters on the way. The net is chosen by the feed length
+# plus 1 um for each ps between the predicted arrival at the pin and the mean arrival of
+# the registers that launch the macro's address and control or capture its read data, at
+# the slow corner. The prediction adds one leaf-buffer delay for the pin's buffer and one
+# for each repeater to the net's own arrival.
+proc ungated_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  return $nearest
+}
+
+proc mean {values} {
+  set values [lsearch -all -inline -not $values {}]
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+estimate_parasitics -placement
+sta::worst_slack -max
+set feeds {}
+set leaf_delays {}
+set all_arrivals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [ungated_source $net] ne "clk"} {
+    continue
+  }
+  set load ""
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$load eq ""} {
+      set load $iterm
+    }
+    if {$sink eq "" && [is_register [$iterm getInst]]} {
+      set sink $iterm
+    }
+  }
+  if {$load eq ""} {
+    continue
+  }
+  set arrival [clock_arrival [pin_name $load] ss]
+  if {$arrival ne ""} {
+    lappend feeds [list $net $arrival]
+  }
+  if {$sink ne ""} {
+    set driver [[$net getFirstOutput] getInst]
+    set before [clock_arrival [pin_name [$driver findITerm A]] ss]
+    set after [clock_arrival [pin_name $sink] ss]
+    if {$before ne "" && $after ne ""} {
+      lappend leaf_delays [expr {$after - $before}]
+      lappend all_arrivals $after
+    }
+  }
+}
+set stage_delay [mean $leaf_delays]
+puts $report [format "\nMACRO CLOCK PINS (%d ungated nets of clk, leaf-buffer delay %.3f ns at ss)" [llength $feeds] $stage_delay]
+
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set span [expr {250 * $dbu}]
+set index 0
+dict for {iterm entry} $macro_clocks {
+  lassign $entry original registers
+  set target [mean [lmap register $registers {clock_arrival "[plain_name $register]/CLK" ss}]]
+  if {$target eq ""} {
+    set target [mean $all_arrivals]
+  }
+  lassign [$iterm getAvgXY] found x y
+
+  # The buffer stands just outside the macro edge that carries the pin. Where that edge
+  # lies on the core boundary, it stands past the nearer end of the edge instead.
+  set box [[$iterm getInst] getBBox]
+  set outside [expr {12 * $dbu}]
+  set west [expr {[$box xMin] - $outside}]
+  set east [expr {[$box xMax] + $outside}]
+  set south [expr {[$box yMin] - $outside}]
+  set north [expr {[$box yMax] + $outside}]
+  set edge_x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set edge_y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+  if {$x <= [$box xMin] + $outside || $x >= [$box xMax] - $outside} {
+    set places [list [list [expr {$x <= [$box xMin] + $outside ? $west : $east}] $y] \
+      [list $edge_x $south] [list $edge_x $north]]
+  } else {
+    set places [list [list $x [expr {$y <= [$box yMin] + $outside ? $south : $north}]] \
+      [list $west $edge_y] [list $east $edge_y]]
+  }
+  set place ""
+  foreach candidate $places {
+    lassign $candidate place_x place_y
+    if {$place_x < [$core xMin] || $place_x >= [$core xMax] || $place_y < [$core yMin] || $place_y >= [$core yMax]} {
+      continue
+    }
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+    if {$place eq "" || $distance < $place_distance} {
+      set place $candidate
+      set place_distance $distance
+    }
+  }
+  lassign $place place_x place_y
+
+  set best ""
+  foreach feed $feeds {
+    lassign $feed net arrival
+    lassign [nearest_pin $net $place_x $place_y] distance from_x from_y
+    set repeaters [expr {max(0, int(ceil(double($distance) / $span)) - 1)}]
+    set predicted [expr {$arrival + (1 + $repeaters) * $stage_delay}]
+    set cost [expr {$distance / double($dbu) + 1000.0 * abs($predicted - $target)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $net $distance $from_x $from_y $repeaters $predicted]
+      set best_cost $cost
+    }
+  }
+  lassign $best feed distance from_x from_y repeaters predicted
+
+  # Repeaters stand at equal steps on the straight line from the feed to the buffer
+  incr index
+  set input $feed
+  for {set step 1} {$step <= $repeaters + 1} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set name [expr {$step <= $repeaters ? "macro_clock_repeater_${index}_$step" : "macro_clock_buffer_$index"}]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block macro_clock_${index}_$step]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($from_x + $fraction * ($place_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($place_y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $iterm connect $input
+  dict set macro_clocks $iterm [list $original $registers $target]
+  puts $report [format "  %-46s fed from %-36s %4.0f um, %d repeaters, predicted %.3f ns for %.3f ns (%d registers)" \
+    [pin_name $iterm] [plain_name $feed] [expr {$distance / double($dbu)}] $repeaters $predicted $target [llength $registers]]
+}
+global_connect
+detailed_placement
+
+# TIMING REPAIR
+# With the tree built, the SDC is read again, so that port budgets count from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/puffin_tof_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts $report "\nAFTER THE TREE"
+report_corners $report flow
+
+# The moved clock gates left long enable nets, which are buffered first
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts $report "\nAFTER REPAIR"
+report_corners $report flow
+write_db $build_dir/5_cts.odb
+
+# REPORTS
+# Sign-off modes, with scan_en and test_mode held by case analysis
+read_sdc constraints/puffin_tof_func.sdc
+estimate_parasitics -placement
+puts $report "\nSIGN-OFF MODES"
+report_corners $report func
+write_paths $report_dir/cts_timing_func.rpt
+
+puts $report "\nCLOCK TREE"
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner >> $report_dir/cts_skew.rpt
+  report_clock_skew -hold -scenes $corner >> $report_dir/cts_skew.rpt
+  report_clock_latency -scenes $corner >> $report_dir/cts_latency.rpt
+}
+report_clock_arrivals $report
+puts $report [report_clock_slew $report_dir/cts_clock_slew.rpt 0.150]
+
+# Each SRAM clock pin against the mean arrival of its own registers
+puts $report "\nSRAM CLOCK ARRIVAL AGAINST ITS REGISTERS (ns)"
+sta::worst_slack -max
+dict for {iterm entry} $macro_clocks {
+  lassign $entry original registers
+  set name [pin_name $iterm]
+  foreach corner {ss ff} {
+    set own [mean [lmap register $registers {clock_arrival "[plain_name $register]/CLK" $corner}]]
+    set macro [clock_arrival $name $corner]
+    if {$own eq "" || $macro eq ""} {
+      puts $report [format "  %-46s %s: no clock arrival on the pin or its %d registers" $name $corner [llength $registers]]
+      continue
+    }
+    puts $report [format "  %-46s %s: %6.3f, its %3d registers %6.3f, difference %+6.3f" \
+      $name $corner $macro [llength $registers] $own [expr {$macro - $own}]]
+  }
+}
+
+read_sdc constraints/puffin_tof_shift.sdc
+estimate_parasitics -placement
+report_corners $report shift
+
+close $report
+tee -quiet -file $report_dir/cts_area.rpt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.rpt
