@@ -61,9 +61,8 @@ proc pin_grid {position direction} {
 }
 
 # The global router's cells are 15 met2 pitches (6.9 um). A macro edge that falls just short
-# of a cell boundary leaves its pins in a cell with almost no capacity, which is where the
-# first global route overflowed (top edges of the lower row, 0.45 um into their cells). The
-# origin is therefore moved by whole met3 pitches, at most one router cell, until both edges
+# of a cell boundary leaves its pins in a cell with almost no capacity. Each column origin
+# is therefore moved by whole met3 pitches, at most one router cell, until both side edges
 # of the macro leave as much of their cells free as they can.
 set gcell [expr {15 * [lindex [[$block findTrackGrid [[$block getTech] findLayer met2]] getGridPatternX 0] 2] / double($dbu)}]
 proc macro_origin {position direction size} {
@@ -78,6 +77,38 @@ proc macro_origin {position direction size} {
     if {$free > $best_free + 1e-6} {
       set best $origin
       set best_free $free
+    }
+  }
+  return $best
+}
+
+# The rows face the middle band with one long edge each. After the clock tree, global
+# route overflowed in the router cells along the top edge of the lower row, which the
+# macro covered by 3.6 um of 6.9: such a cell keeps half its tracks while all the pins on
+# that edge and the wires that pass them count in it. An edge that covers 0.5 to 1.2 um of
+# its cell leaves the cell nearly whole and the pins one cell from open tracks. Each row
+# therefore moves by whole met3 pitches, within the core and at most one router cell,
+# until its band-facing edge covers as close to 0.8 um of its cell as it can.
+proc row_origin {position direction size facing} {
+  global gcell core_y0 core_y1
+  set best ""
+  set best_error 0.0
+  foreach sign {1 -1} {
+    for {set step 0} {$step * 0.68 < $gcell} {incr step} {
+      set origin [expr {[pin_grid $position $direction] + $sign * 0.68 * $step}]
+      if {$origin < $core_y0 - 1e-6 || $origin + $size > $core_y1 + 1e-6} {
+        continue
+      }
+      if {$facing eq "up"} {
+        set covered [expr {fmod($origin + $size, $gcell)}]
+      } else {
+        set covered [expr {$gcell - fmod($origin, $gcell)}]
+      }
+      set error [expr {abs($covered - 0.8)}]
+      if {$best eq "" || $error < $best_error - 1e-6} {
+        set best $origin
+        set best_error $error
+      }
     }
   }
   return $best
@@ -108,8 +139,8 @@ set column_x(C0) [macro_origin [expr {$core_x0 + $west_channel}] up $macro_width
 set column_x(C1) [macro_origin [expr {$column_x(C0) + $macro_width + $front_end_width}] up $macro_width]
 set column_x(Q0) [macro_origin [expr {$column_x(C1) + $macro_width + $station_gap}] up $macro_width]
 set column_x(Q1) [macro_origin [expr {$column_x(Q0) + $macro_width + $capture_gap}] up $macro_width]
-set top_y [macro_origin [expr {$core_y1 - $macro_height}] down $macro_height]
-set bottom_y [macro_origin $core_y0 up $macro_height]
+set top_y [row_origin [expr {$core_y1 - $macro_height}] down $macro_height down]
+set bottom_y [row_origin $core_y0 up $macro_height up]
 
 # dout1 faces the front end on the C columns and the capture gap on the Q columns
 set placement {
@@ -148,6 +179,8 @@ foreach {name origin size} [list "column C0" $column_x(C0) $macro_width "column 
   puts $report [format "  %-10s edges leave %.2f and %.2f um of their %.1f um router cells free" $name \
     [expr {fmod($origin, $gcell)}] [expr {$gcell - fmod($origin + $size, $gcell)}] $gcell]
 }
+puts $report [format "  band-facing edges cover %.2f um (lower row, top edge) and %.2f um (upper row, bottom edge) of their router cells" \
+  [expr {fmod($bottom_y + $macro_height, $gcell)}] [expr {$gcell - fmod($top_y, $gcell)}]]
 
 set band_y0 [expr {$bottom_y + $macro_height}]
 set band_y1 $top_y

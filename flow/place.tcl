@@ -142,9 +142,12 @@ foreach stage {1 2} {
 # SRAM READ REGISTERS
 # Each SRAM output feeds a register and no logic, and the read after the falling edge must
 # keep 2.0 ns of setup slack at the slow corner. The placer stops at any positive slack and
-# left the C0 registers 800 um away, so each register moves to its pin, outside the halo.
+# left the C0 registers 800 um away behind a chain of its own buffers. Each register moves to
+# its pin, outside the halo, and the chain goes, so repair_design buffers the register's
+# output instead.
 set halo [expr {10 * $dbu}]
 set read_registers 0
+set chain_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -157,26 +160,44 @@ foreach inst [$block getInsts] {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    foreach load [[$iterm getNet] getITerms] {
-      set flop [$load getInst]
-      if {[[$load getMTerm] getName] ne "D" || [$flop findITerm CLK] eq "NULL"} {
-        continue
+    set net [$iterm getNet]
+    set flop ""
+    while {$flop eq "" && [llength [$net getITerms]] == 2} {
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+          set load $term
+        }
       }
-      set width [[$flop getMaster] getWidth]
-      if {$x - [$box xMin] < $halo} {
-        $flop setLocation [expr {[$box xMin] - $halo - $width - 2 * $dbu}] $y
-      } elseif {[$box xMax] - $x < $halo} {
-        $flop setLocation [expr {[$box xMax] + $halo + 2 * $dbu}] $y
-      } elseif {$y - [$box yMin] < $halo} {
-        $flop setLocation $x [expr {[$box yMin] - $halo - 5 * $dbu}]
+      set next [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$next findITerm CLK] ne "NULL"} {
+        set flop $next
+      } elseif {[regexp {__buf_\d+$} [[$next getMaster] getName]]} {
+        lappend chain_buffers [$next getName]
+        set net [[$next findITerm X] getNet]
       } else {
-        $flop setLocation $x [expr {[$box yMax] + $halo + 2 * $dbu}]
+        break
       }
-      incr read_registers
     }
+    if {$flop eq ""} {
+      continue
+    }
+    set width [[$flop getMaster] getWidth]
+    if {$x - [$box xMin] < $halo} {
+      $flop setLocation [expr {[$box xMin] - $halo - $width - 2 * $dbu}] $y
+    } elseif {[$box xMax] - $x < $halo} {
+      $flop setLocation [expr {[$box xMax] + $halo + 2 * $dbu}] $y
+    } elseif {$y - [$box yMin] < $halo} {
+      $flop setLocation $x [expr {[$box yMin] - $halo - 5 * $dbu}]
+    } else {
+      $flop setLocation $x [expr {[$box yMax] + $halo + 2 * $dbu}]
+    }
+    incr read_registers
   }
 }
-puts $report "\nSRAM read registers moved to their pins: $read_registers"
+if {$chain_buffers ne {}} {
+  remove_buffers {*}$chain_buffers
+}
+puts $report "\nSRAM read registers moved to their pins: $read_registers, buffers removed before them: [llength $chain_buffers]"
 
 # REPAIR AND LEGALIZATION
 # Synthesis leaves one tie cell for many constant pins (wmask0, web0, upper address bits), so

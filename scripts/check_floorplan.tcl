@@ -1,10 +1,12 @@
 set build_dir build/puffin_tof
 set failures 0
+set passes 0
 
 proc check {condition message} {
-  global failures
+  global failures passes
   if {[uplevel 1 [list expr $condition]]} {
     puts "PASS  $message"
+    incr passes
   } else {
     puts "FAIL  $message"
     incr failures
@@ -115,7 +117,10 @@ foreach column {1 2 3 4} {
 
 # KEEP-OUTS
 # A macro either touches a core edge (within one router cell, inside its halo) or leaves at
-# least 14 um, and each of its edges leaves a quarter of its router cell free
+# least 14 um. Its side edges leave a quarter of their router cells free. The edge that
+# faces the middle band covers at most 1.2 um of its router cell, so that the cell keeps
+# nearly all its tracks beside the pins on that edge; an edge within one router cell of the
+# core boundary has no routing beyond it and is not held to either rule.
 set halo 10000
 set gcell [expr {15 * [lindex [[$block findTrackGrid [[$block getTech] findLayer met2]] getGridPatternX 0] 2]}]
 foreach inst $macros {
@@ -127,10 +132,21 @@ foreach inst $macros {
       check 0 "$name leaves a [um $gap] um sliver to the core edge"
     }
   }
-  set free [list [expr {[$box xMin] % $gcell}] [expr {[$box yMin] % $gcell}] \
-                 [expr {$gcell - [$box xMax] % $gcell}] [expr {$gcell - [$box yMax] % $gcell}]]
-  check {[tcl::mathfunc::min {*}$free] >= $gcell / 4} \
-    "$name edges leave [join [lmap value $free {format %.2f [um $value]}] {, }] um of their router cells free"
+  set free {}
+  foreach {edge gap value} [list west [expr {[$box xMin] - [$core xMin]}] [expr {[$box xMin] % $gcell}] \
+                                 east [expr {[$core xMax] - [$box xMax]}] [expr {$gcell - [$box xMax] % $gcell}]] {
+    if {$gap > $gcell} {
+      lappend free $value
+    }
+  }
+  check {[llength $free] == 0 || [tcl::mathfunc::min {*}$free] >= $gcell / 4} \
+    "$name side edges leave [join [lmap value $free {format %.2f [um $value]}] {, }] um of their router cells free"
+  if {[$box yMax] < $mid_y} {
+    set covered [expr {[$box yMax] % $gcell}]
+  } else {
+    set covered [expr {$gcell - [$box yMin] % $gcell}]
+  }
+  check {$covered <= 1200} "$name band-facing edge covers [format %.2f [um $covered]] um of its router cell (at most 1.2)"
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -335,5 +351,5 @@ foreach inst $plain {
 check {$stray == 0 && [llength $plain] > 0} "$flops flip-flops, [llength $plain] plain, all of them synchronizer first stages"
 check {$wrong_enable == 0} "scan flip-flops whose SCE is not on scan_en or its buffer tree: $wrong_enable"
 
-puts "\n$failures failed"
+puts "\n$passes passed, $failures failed"
 exit [expr {$failures > 0}]
