@@ -1,6 +1,9 @@
 include = "signoff/puffin_tof.limits.toml"
 design = "designs/puffin_tof.json"
 
+# 75,000 cells and eight SRAMs on a 6.9 mm2 die: every tool time-out is four times the default
+patience = 4
+
 [files]
 synth = "build/puffin_tof/1_synth.v"
 odb = "build/puffin_tof/6_final.odb"
@@ -153,7 +156,7 @@ sources.VPWR = [
   ["met5", 40.820, 639.200], ["met5", 3169.060, 639.200],
   ["met5", 40.820, 666.400], ["met5", 3169.060, 666.400],
   ["met5", 40.820, 693.600], ["met5", 3169.060, 693.600],
-  ["met5", 40.820, 718.420], ["met5", 3169.060, 718.420],
+  ["met5", 40.820, 719.780], ["met5", 3169.060, 719.780],
   ["met5", 40.820, 748.000], ["met5", 3169.060, 748.000],
   ["met5", 40.820, 775.200], ["met5", 3169.060, 775.200],
   ["met5", 40.820, 802.400], ["met5", 3169.060, 802.400],
@@ -204,10 +207,10 @@ sources.VPWR = [
   ["met5", 40.820, 2026.400], ["met5", 3169.060, 2026.400],
   ["met5", 40.820, 2053.600], ["met5", 3169.060, 2053.600],
   ["met5", 40.820, 2080.800], ["met5", 3169.060, 2080.800],
-  ["met5", 40.820, 2094.060], ["met5", 3169.060, 2094.060],
+  ["met5", 40.820, 2091.340], ["met5", 3169.060, 2091.340],
 ]
 sources.VGND = [
-  ["met5", 40.820, 43.180], ["met5", 3169.060, 43.180],
+  ["met5", 40.820, 44.540], ["met5", 3169.060, 44.540],
   ["met5", 40.820, 54.400], ["met5", 3169.060, 54.400],
   ["met5", 40.820, 81.600], ["met5", 3169.060, 81.600],
   ["met5", 40.820, 108.800], ["met5", 3169.060, 108.800],
@@ -258,7 +261,7 @@ sources.VGND = [
   ["met5", 40.820, 1332.800], ["met5", 3169.060, 1332.800],
   ["met5", 40.820, 1360.000], ["met5", 3169.060, 1360.000],
   ["met5", 40.820, 1387.200], ["met5", 3169.060, 1387.200],
-  ["met5", 40.820, 1418.820], ["met5", 3169.060, 1418.820],
+  ["met5", 40.820, 1416.100], ["met5", 3169.060, 1416.100],
   ["met5", 40.820, 1441.600], ["met5", 3169.060, 1441.600],
   ["met5", 40.820, 1468.800], ["met5", 3169.060, 1468.800],
   ["met5", 40.820, 1496.000], ["met5", 3169.060, 1496.000],
