@@ -28,10 +28,11 @@ RTL := $(call rtl_of,designs/$(DESIGN).json)
 IHP_RTL := $(call rtl_of,designs/$(DESIGN)_ihp.json)
 COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
 
-.PHONY: all views synth floorplan pdn place scan groute ihp-synth ihp-sta power-sources early bench \
-	mutants check-floorplan check-scan scan-flush xcheck stream-match ci clean
+.PHONY: all views synth floorplan pdn place scan groute cts global-route route eco finish final-views gds ihp-synth ihp-sta power-sources early bench \
+	coverage mutants check-floorplan check-scan scan-flush scan-flush-final xcheck stream-match check-clocks utilization \
+	sky130-signoff ihp-signoff signoff ci clean
 
-all: groute ihp-sta
+all: gds final-views ihp-sta
 
 # CONTENT STAMPS
 # A stamp holds the md5 of each input and the command of its stage, and is
@@ -69,13 +70,15 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 # OPENROAD STAGES
 # Each stage reads the database of the one before and writes its own, from the
 # repository root, with its log in the stage folder.
+# The thread count is pinned (4, or 8 for detailed routing), since a run repeats
+# exactly only at a fixed count.
 define stage
 $(STAMPS)/$(1).md5: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(COMMON) $(3),$(OPENROAD) flow/$(1).tcl)
+	$$(call stamp,flow/$(1).tcl $(2) $(COMMON) $(3),openroad -threads $(or $(5),4) -exit -no_init flow/$(1).tcl)
 
 $(BUILD)/$(4): $(STAMPS)/$(1).md5
 	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/$(1).tcl > $(BUILD)/logs/$(basename $(4)).log 2>&1 || { tail -20 $(BUILD)/logs/$(basename $(4)).log; exit 1; }
+	openroad -threads $(or $(5),4) -exit -no_init flow/$(1).tcl > $(BUILD)/logs/$(basename $(4)).log 2>&1 || { tail -20 $(BUILD)/logs/$(basename $(4)).log; exit 1; }
 endef
 
 $(eval $(call stage,floorplan,$(BUILD)/1_synth.v,,2_floorplan.odb))
@@ -83,12 +86,43 @@ $(eval $(call stage,pdn,$(BUILD)/2_floorplan.odb,,3_pdn.odb))
 $(eval $(call stage,place,$(BUILD)/3_pdn.odb,,4_place.odb))
 $(eval $(call stage,scan,$(BUILD)/4_place.odb,constraints/$(DESIGN)_shift.sdc,4_scan.odb))
 $(eval $(call stage,groute,$(BUILD)/4_place.odb,scripts/layout_picture.py,5_groute.odb))
+$(eval $(call stage,cts,$(BUILD)/4_scan.odb,flow/reports.tcl constraints/$(DESIGN)_shift.sdc,5_cts.odb))
+$(eval $(call stage,global_route,$(BUILD)/5_cts.odb,flow/reports.tcl,5_global_route.odb))
+$(eval $(call stage,route,$(BUILD)/5_global_route.odb,,6_route.odb,8))
+$(eval $(call stage,eco,$(BUILD)/6_route.odb $(BUILD)/6_route_ss.spef $(BUILD)/6_route_ff.spef,flow/reports.tcl constraints/$(DESIGN)_shift.sdc,6_eco.odb,8))
+$(eval $(call stage,finish,$(BUILD)/6_eco.odb,,6_final.odb))
+
+# Extraction, timing and, for the final layout, the timing views and hand-off SDC, one
+# corner to a session
+define views
+$(STAMPS)/views_$(1)_$(2).md5: FORCE $(BUILD)/6_$(1).odb
+	$$(call stamp,flow/timing_views.tcl flow/reports.tcl $(BUILD)/6_$(1).odb $(COMMON) constraints/$(DESIGN)_shift.sdc,STAGE=$(1) CORNER=$(2) openroad -threads 4 flow/timing_views.tcl)
+
+$(BUILD)/6_$(1)_$(2).spef: $(STAMPS)/views_$(1)_$(2).md5
+	STAGE=$(1) CORNER=$(2) openroad -threads 4 -exit -no_init flow/timing_views.tcl > $(BUILD)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+$(foreach corner,ss ff,$(eval $(call views,route,$(corner))))
+$(foreach corner,ss ff tt,$(eval $(call views,final,$(corner))))
+
+$(STAMPS)/gds.md5: FORCE $(BUILD)/6_final.odb
+	$(call stamp,flow/gds.py flow/picture.py $(BUILD)/6_final.odb,klayout -zz -r flow/gds.py)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	klayout -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	klayout -zz -r flow/picture.py -rd output_png=$(BUILD)/reports/final.png >> $(BUILD)/logs/gds.log 2>&1
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 scan: $(BUILD)/4_scan.odb
 groute: $(BUILD)/5_groute.odb
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/5_global_route.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+finish: $(BUILD)/6_final.odb
+final-views: $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef $(BUILD)/6_final_tt.spef
+gds: $(BUILD)/6_final.gds
 
 # IHP REFERENCE
 # Yosys maps the netlist, then the resizer replaces ABC's buffers by trees sized
@@ -134,6 +168,9 @@ early: $(BUILD)/4_scan.odb $(IHP)/1_synth.v
 bench:
 	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).bench
 
+coverage:
+	$(SIGNOFF) signoff/$(DESIGN).toml --only coverage --out build/signoff/$(DESIGN).coverage
+
 mutants:
 	signoff run -j 6 signoff/$(DESIGN).toml --only mutants --out build/signoff/$(DESIGN).mutants
 
@@ -152,13 +189,47 @@ scan-flush: $(BUILD)/4_scan.odb
 xcheck:
 	scripts/xcheck.sh
 
-stream-match: $(IHP)/1_synth.v
+stream-match: $(IHP)/1_synth.v $(BUILD)/6_final.odb
 	scripts/stream_match.sh $(BUILD)/6_final.v
 
+# The scan flush on the final netlist, with its tree, repair and diode cells
+scan-flush-final: $(BUILD)/6_final.odb
+	scripts/scan_flush.sh $(BUILD)/6_final.v
+
+check-clocks: final-views
+	@failed=0; for corner in ss ff tt; do \
+	  CORNER=$$corner openroad -threads 4 -exit -no_init scripts/check_clocks.tcl > $(BUILD)/reports/check_clocks_$$corner.txt 2>&1 || failed=1; \
+	  grep "^FAIL\|failed$$" $(BUILD)/reports/check_clocks_$$corner.txt | sed "s/^/$$corner: /"; \
+	done; exit $$failed
+
+utilization: $(BUILD)/6_final.odb
+	openroad -exit -no_init scripts/utilization.tcl 2>&1 | tee $(BUILD)/reports/utilization.txt
+	@grep -q "^PASS" $(BUILD)/reports/utilization.txt
+
+# SIGN-OFF OF THE WHOLE BLOCK
+# Every result from the committed files to GDS, signoff on both configurations and the
+# own checks. Each runs even when one before it failed; any failure fails the target.
+OWN_CHECKS := check-floorplan check-scan scan-flush-final xcheck stream-match check-clocks utilization ihp-sta
+sky130-signoff: gds final-views
+	$(SIGNOFF) signoff/$(DESIGN).toml
+
+# The IHP reference is a synthesized netlist and is never laid out, so its configuration
+# has no routed database: the checks that read one cannot run on it. It is held to the
+# netlist-level checks and the early sign-off of its constraints.
+ihp-signoff: $(IHP)/1_synth.v
+	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --only lock,design,size --out build/signoff/$(DESIGN)_ihp.netlist
+	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --early $(IHP)/1_synth.v
+
+signoff: gds final-views
+	@failed=""; for target in sky130-signoff ihp-signoff $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; echo "make signoff: every check passed"
+
 # CONTINUOUS INTEGRATION
-# The bench and its mutants on the RTL, then the flow through placement and scan
+# The bench, its coverage and its mutants on the RTL, then the flow through placement and scan
 # stitching, held to the floorplan and scan targets and to the early sign-off.
-ci: bench mutants xcheck check-floorplan check-scan early ihp-sta
+ci: bench coverage mutants xcheck check-floorplan check-scan early ihp-sta
 
 clean:
 	rm -rf $(BUILD) $(IHP) $(VIEWS) $(STAMPS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_ihp \

@@ -1,7 +1,4 @@
-set stage_input build/puffin_tof/4_place.odb
-if {[file exists build/puffin_tof/4_scan.odb]} {
-  set stage_input build/puffin_tof/4_scan.odb
-}
+set stage_input build/puffin_tof/4_scan.odb
 source flow/common.tcl
 source flow/reports.tcl
 set block [ord::get_db_block]
@@ -15,6 +12,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # off the clock net while the tree is built. Each is then driven by a buffer of its own,
 # placed at the pin and fed from the same net as the leaf buffer of the registers that
 # launch the macro's address and control or capture its read data.
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {dlclkp} [$master getName]]} {
@@ -193,6 +194,51 @@ set_max_fanout 100000 [current_design]
 report_cts -out_file $report_dir/cts_tree.rpt
 detailed_placement
 
+# SINK SLEW
+# The tree builder hangs a few registers straight on branch nets of up to 700 um, whose far
+# ends reach 0.3 ns of slew at ss and up to 0.21 ns at tt, against the 0.15 ns that sign-off
+# allows at a clock pin at tt. A buffer every 100 um along the branches lengthened the tree
+# by 2.5 ns and left the same pins as slow. Each clock pin above 0.20 ns at ss (about
+# 0.13 ns at tt) gets a clkbuf_4 of its own beside it instead.
+estimate_parasitics -placement
+sta::worst_slack -max
+set slow_pins {}
+set scenes [list [sta::find_scene ss]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [pin_name $iterm]]
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach rise_fall {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $rise_fall $scenes max 0 4])}]
+      }
+    }
+    if {$slew > 0.20} {
+      lappend slow_pins [list $iterm $pin $slew]
+    }
+  }
+}
+set index 0
+foreach entry $slow_pins {
+  lassign $entry iterm pin slew
+  incr index
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list $pin] \
+    -buffer_name clock_slew_buffer_$index -net_name clock_slew_$index
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+}
+detailed_placement
+puts $report "clock pins above 0.20 ns of slew at ss, each given a buffer of its own: $index"
+
 # MACROS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from a net of the clk
 # tree with no clock gate above it, so that a macro is never clocked through an enable. A
@@ -232,10 +278,6 @@ proc mean {values} {
     return ""
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc pin_name {iterm} {
-  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
 
 estimate_parasitics -placement

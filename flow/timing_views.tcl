@@ -9,7 +9,7 @@ set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # ONE CORNER
 # Only this corner's Liberty is loaded. With both loaded, a timing model takes the slow
 # clock-to-output into the fast view, which would hide hold misses at the top.
-set corners {ss {sky130_fd_sc_hd__ss_100C_1v60 max} ff {sky130_fd_sc_hd__ff_n40C_1v95 min}}
+set corners {ss {sky130_fd_sc_hd__ss_100C_1v60 max} ff {sky130_fd_sc_hd__ff_n40C_1v95 min} tt {sky130_fd_sc_hd__tt_025C_1v80 nom}}
 lassign [dict get $corners $corner] library rules
 define_corners $corner
 read_liberty -corner $corner $cell_lib_dir/$library.lib
@@ -20,8 +20,8 @@ read_db $build_dir/6_$stage.odb
 set ::clock_tree_built 1
 
 # EXTRACTION
-# The calibre-derived rules of the kit, maximum for the slow corner and minimum for the
-# fast one, as sign-off extracts
+# The calibre-derived rules of the kit, maximum for the slow corner, minimum for the fast
+# one and nominal for the typical one, at which the clock-pin slew is judged
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
 write_spef $build_dir/6_${stage}_$corner.spef

@@ -1,0 +1,84 @@
+set ::clock_tree_built 1
+set stage_input build/puffin_tof/5_cts.odb
+source flow/common.tcl
+source flow/reports.tcl
+set block [ord::get_db_block]
+set report [open $report_dir/global_route.rpt w]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global-route overflow from the congestion table that -verbose prints, -1 if absent
+proc overflow {log} {
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> total]} {
+    return $total
+  }
+  return -1
+}
+
+# ROUTING LAYERS
+# Signals and clocks stay on met1 to met4, since met5 belongs to the chip. The first
+# global route after the tree used a quarter of the derated tracks (met1 30 %, met2 28 %,
+# met3 26 %, met4 14 %), so met1 and met2 keep the larger share for pin access in the
+# cell rows and met3 and met4 give up little.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# GLOBAL ROUTE
+tee -variable groute_log [list global_route -congestion_iterations 50 \
+  -congestion_report_file $report_dir/global_route_congestion.rpt -allow_congestion -verbose]
+set first_overflow [overflow $groute_log]
+puts $report "global route overflow: $first_overflow"
+
+# REPAIR WITH GLOBAL-ROUTE PARASITICS
+estimate_parasitics -global_routing
+puts $report "\nGLOBAL ROUTE, BEFORE REPAIR"
+report_corners $report flow
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+global_route -start_incremental
+detailed_placement
+tee -variable groute_log [list global_route -end_incremental -allow_congestion -verbose]
+
+# The incremental route of the repaired nets runs no overflow iterations. Where it leaves
+# overflow, every net is routed again from the start.
+if {[overflow $groute_log] != 0} {
+  puts $report "overflow after the incremental route of the repairs: [overflow $groute_log]; routed again"
+  tee -variable groute_log [list global_route -congestion_iterations 50 -allow_congestion -verbose]
+}
+estimate_parasitics -global_routing
+puts $report "\nGLOBAL ROUTE, AFTER REPAIR"
+report_corners $report flow
+
+# ANTENNAS
+# The SRAM inputs carry gate area in the run-time LEF, so nets into the macros are
+# repaired too. The margin of 30 % covers the difference between the router's estimate
+# and the wires the detailed router draws.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+set groute_overflow [overflow $groute_log]
+if {$groute_overflow < 0} {
+  set groute_overflow $first_overflow
+}
+puts $report "global route overflow after repair and antennas: $groute_overflow"
+
+# Timing in the sign-off modes, where scan_en and test_mode are held
+read_sdc constraints/puffin_tof_func.sdc
+estimate_parasitics -global_routing
+puts $report "\nSIGN-OFF MODE, GLOBAL-ROUTE PARASITICS"
+set func [report_corners $report func]
+
+write_db $build_dir/5_global_route.odb
+
+# Detailed routing takes about an hour on this block, so it starts only from a global
+# route with no overflow, setup within 0.3 ns and hold within 20 ps of closure. The
+# database is written first, so that the figures can be read from it either way.
+lassign [dict get $func ss] setup_ss hold_ss
+lassign [dict get $func ff] setup_ff hold_ff
+close $report
+if {$groute_overflow != 0 || $setup_ss < -0.3 || min($hold_ss, $hold_ff) < -0.02} {
+  file rename -force $build_dir/5_global_route.odb $build_dir/5_global_route.rejected.odb
+  error "no detailed route: overflow $groute_overflow, setup $setup_ss ns, hold [expr {min($hold_ss, $hold_ff)}] ns"
+}
