@@ -504,13 +504,18 @@ for the event bus and the pin escapes. The macros therefore stand rotated (416.5
      - 478
      - trigger output and event bus out
 
-The macro rows sit at 45.03 um and 1411.15 um, which leaves a middle band of 683 um. The channel
+The macro rows sit at 42.31 um and 1413.87 um, which leaves a middle band of 688.5 um. The channel
 widths come from the congestion map of the first global route, where the station and capture
 gaps carried the heaviest vertical traffic at 150 and 100 um while the front-end strip stayed
 half empty. Every macro origin lies 0.15 um past a multiple of 0.68 um, which puts the centre of
-every met3 and met4 signal pin on a met3 track (984 of 984 pins), and is then moved by whole met3
-pitches so that both edges of each macro leave as much of their 6.9 um global-route cells free as
-they can. Rows are cut round each macro with a 10 um halo, and row pieces under 14 um are dropped.
+every met3 and met4 signal pin on a met3 track (984 of 984 pins). Each column is then moved by
+whole met3 pitches so that both side edges of its macros leave as much of their 6.9 um
+global-route cells free as they can. Each row is moved the same way until the edge that faces the
+middle band covers as close to 0.8 um of its router cell as it can (0.91 um for the lower row,
+0.63 um for the upper): after the first clock tree, the lower row's top edge at 45.03 um covered
+3.6 um of its cells, which kept half their tracks while every pin on that edge counted in them,
+and global route overflowed there. Rows are cut round each macro with a 10 um halo, and row
+pieces under 14 um are dropped.
 
 Pins and event bus
 ~~~~~~~~~~~~~~~~~~
@@ -533,6 +538,30 @@ Power grid
   sign-off configuration gives as its power sources.
 
 The static drop budget is 3% of 1.60 V, 48 mV per rail. The macros draw 6 mW each.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built by ``flow/cts.tcl`` from the floorplan:
+
+- ``clk`` enters at the south-centre pin in the station gap. A trunk of clkbuf_16 no more than
+  250 um apart takes it north to the middle of the band between the macro rows, where the
+  tree builder's H-tree starts. ``ring_clk`` gets a trunk of its own to the centre of its 204
+  registers and a separate tree.
+- The 309 clock gates are moved to the centre of their registers and sized to sdlclkp_4; the
+  tree builder balances their subtrees against the free registers.
+- The SRAM clock pins are taken off the clock net while the tree is built, so that the SRAMs
+  get no macro tree of their own. Each is then driven by a clkbuf_8 beside the pin, fed from the
+  ungated net of the tree whose predicted arrival is closest to the mean arrival of the
+  registers that launch that port's address and control or capture its read data.
+- A clock pin left with more than 0.20 ns of slew at ss (about 0.13 ns at tt; sign-off allows
+  0.15 ns at tt) gets a buffer of its own beside it.
+- The SDC is read again once the tree is built, so that the port budgets count from the mean
+  clock arrival, and setup and hold are repaired: hold with 0.1 ns of margin at ff.
+
+``scripts/check_clocks.tcl`` measures, in each mode and at ss, ff and tt on the extracted layout,
+the insertion delay and spread of each clock, the registers on port paths and each SRAM clock
+pin against the mean arrival (300 ps), and the clock-pin slew at tt.
 
 Routing layers
 ~~~~~~~~~~~~~~

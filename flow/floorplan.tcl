@@ -82,13 +82,16 @@ proc macro_origin {position direction size} {
   return $best
 }
 
-# The rows face the middle band with one long edge each. After the clock tree, global
-# route overflowed in the router cells along the top edge of the lower row, which the
-# macro covered by 3.6 um of 6.9: such a cell keeps half its tracks while all the pins on
-# that edge and the wires that pass them count in it. An edge that covers 0.5 to 1.2 um of
-# its cell leaves the cell nearly whole and the pins one cell from open tracks. Each row
-# therefore moves by whole met3 pitches, within the core and at most one router cell,
-# until its band-facing edge covers as close to 0.8 um of its cell as it can.
+# The rows face the middle band with one long edge each, and their macros have pins on both
+# long edges. After the clock tree, global route overflowed in the router cells along the
+# top edge of the lower row, which the macro covered by 3.6 um of 6.9: such a cell keeps half
+# its tracks while all the pins on that edge and the wires that pass them count in it. An
+# edge that covers under about 1.4 um of its cell leaves the cell nearly whole. A macro is
+# exactly 99 router cells tall, so the outer edge then covers the rest of its own cell: 6.0 um
+# routed clean at the lower row's south edge, 6.27 um overflowed met2 by 24 at the upper
+# row's north edge. Each row therefore moves by whole met3 pitches, within the core and at
+# most one router cell, until its band-facing edge covers as close to 0.8 um of its cell as
+# it can while its outer edge covers at most 6.0 um.
 proc row_origin {position direction size facing} {
   global gcell core_y0 core_y1
   set best ""
@@ -101,8 +104,13 @@ proc row_origin {position direction size facing} {
       }
       if {$facing eq "up"} {
         set covered [expr {fmod($origin + $size, $gcell)}]
+        set outer [expr {$gcell - fmod($origin, $gcell)}]
       } else {
         set covered [expr {$gcell - fmod($origin, $gcell)}]
+        set outer [expr {fmod($origin + $size, $gcell)}]
+      }
+      if {$outer > 6.0 + 1e-6} {
+        continue
       }
       set error [expr {abs($covered - 0.8)}]
       if {$best eq "" || $error < $best_error - 1e-6} {
@@ -110,6 +118,9 @@ proc row_origin {position direction size facing} {
         set best_error $error
       }
     }
+  }
+  if {$best eq ""} {
+    error "no row origin keeps the outer edge under 6.0 um of its router cell"
   }
   return $best
 }
@@ -181,6 +192,8 @@ foreach {name origin size} [list "column C0" $column_x(C0) $macro_width "column 
 }
 puts $report [format "  band-facing edges cover %.2f um (lower row, top edge) and %.2f um (upper row, bottom edge) of their router cells" \
   [expr {fmod($bottom_y + $macro_height, $gcell)}] [expr {$gcell - fmod($top_y, $gcell)}]]
+puts $report [format "  outer edges cover %.2f um (lower row, bottom edge) and %.2f um (upper row, top edge) of their router cells" \
+  [expr {$gcell - fmod($bottom_y, $gcell)}] [expr {fmod($top_y + $macro_height, $gcell)}]]
 
 set band_y0 [expr {$bottom_y + $macro_height}]
 set band_y1 $top_y

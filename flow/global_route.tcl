@@ -56,6 +56,9 @@ report_corners $report flow
 # The SRAM inputs carry gate area in the run-time LEF, so nets into the macros are
 # repaired too. The margin of 30 % covers the difference between the router's estimate
 # and the wires the detailed router draws.
+# Its incremental routes stop with GRT-0232 on any overflow unless congestion is allowed;
+# the overflow gate below still holds.
+grt::set_allow_congestion 1
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 set groute_overflow [overflow $groute_log]

@@ -66,7 +66,18 @@ buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 repair_design -pre_placement
 # A density of 0.5 packed the middle band to full routing usage while the front-end strips
 # stayed empty, and the global route overflowed in the band; 0.4 spreads the band.
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30 15} -density 0.4
+# After the clock tree, global route still overflowed by 300, 185 of it on met3 and 80 on
+# met4 in the middle band (x 450 to 750 and 1150 to 1400 um), where placement had packed
+# 100 um bins to 55 to 66 % beside the macro rows and left the band's centre west of x 800
+# almost empty. The placer is therefore also routability-driven, and reads the layers and
+# adjustments that the global route after the tree uses, so that it inflates cells where that
+# route would overflow.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30 15} -density 0.4 -routability_driven
 
 # EVENT BUS
 # The bus registers belong at one third and two thirds of the core width, inside the middle

@@ -117,10 +117,11 @@ foreach column {1 2 3 4} {
 
 # KEEP-OUTS
 # A macro either touches a core edge (within one router cell, inside its halo) or leaves at
-# least 14 um. Its side edges leave a quarter of their router cells free. The edge that
-# faces the middle band covers at most 1.2 um of its router cell, so that the cell keeps
-# nearly all its tracks beside the pins on that edge; an edge within one router cell of the
-# core boundary has no routing beyond it and is not held to either rule.
+# least 14 um. Its side edges leave a quarter of their router cells free, unless they lie
+# within one router cell of the core boundary. The edge that faces the middle band covers at
+# most 1.4 um of its router cell, so that the cell keeps nearly all its tracks beside the
+# pins on that edge, and the outer long edge covers at most 6.0 um, which leaves room for
+# the pins on it.
 set halo 10000
 set gcell [expr {15 * [lindex [[$block findTrackGrid [[$block getTech] findLayer met2]] getGridPatternX 0] 2]}]
 foreach inst $macros {
@@ -143,10 +144,13 @@ foreach inst $macros {
     "$name side edges leave [join [lmap value $free {format %.2f [um $value]}] {, }] um of their router cells free"
   if {[$box yMax] < $mid_y} {
     set covered [expr {[$box yMax] % $gcell}]
+    set outer [expr {$gcell - [$box yMin] % $gcell}]
   } else {
     set covered [expr {$gcell - [$box yMin] % $gcell}]
+    set outer [expr {[$box yMax] % $gcell}]
   }
-  check {$covered <= 1200} "$name band-facing edge covers [format %.2f [um $covered]] um of its router cell (at most 1.2)"
+  check {$covered <= 1400} "$name band-facing edge covers [format %.2f [um $covered]] um of its router cell (at most 1.4)"
+  check {$outer <= 6000} "$name outer edge covers [format %.2f [um $outer]] um of its router cell (at most 6.0)"
 }
 set intruders 0
 foreach inst [$block getInsts] {

@@ -207,7 +207,7 @@ sources.VPWR = [
   ["met5", 40.820, 2026.400], ["met5", 3169.060, 2026.400],
   ["met5", 40.820, 2053.600], ["met5", 3169.060, 2053.600],
   ["met5", 40.820, 2080.800], ["met5", 3169.060, 2080.800],
-  ["met5", 40.820, 2091.340], ["met5", 3169.060, 2091.340],
+  ["met5", 40.820, 2090.660], ["met5", 3169.060, 2090.660],
 ]
 sources.VGND = [
   ["met5", 40.820, 44.540], ["met5", 3169.060, 44.540],
@@ -261,7 +261,7 @@ sources.VGND = [
   ["met5", 40.820, 1332.800], ["met5", 3169.060, 1332.800],
   ["met5", 40.820, 1360.000], ["met5", 3169.060, 1360.000],
   ["met5", 40.820, 1387.200], ["met5", 3169.060, 1387.200],
-  ["met5", 40.820, 1416.100], ["met5", 3169.060, 1416.100],
+  ["met5", 40.820, 1415.420], ["met5", 3169.060, 1415.420],
   ["met5", 40.820, 1441.600], ["met5", 3169.060, 1441.600],
   ["met5", 40.820, 1468.800], ["met5", 3169.060, 1468.800],
   ["met5", 40.820, 1496.000], ["met5", 3169.060, 1496.000],
