@@ -420,6 +420,14 @@ The design is neither padded nor cut to meet the first plan. The locked cell fig
 is twice the first plan, and the sign-off size check allows 1.5 times that figure, 108,000, so
 the synthesized count lies within its bar.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d57dd19``: ``rtl/`` and ``designs/`` are unchanged from that commit
+on. Coverage (100% of lines, 99.5% of branches) and the mutant scores are measured on it. A later
+change to the RTL needs a reason from a report, a review or a failing test, written in its commit
+message.
+
 Floorplan
 ---------
 
@@ -440,12 +448,18 @@ up to an even micron.
    * - core needed at 45%
      - 6,444,238 um2
    * - die
-     - 3210.00 x 2140.00 um (6.87 mm2)
+     - 3210.00 um east-west x 2140.00 um north-south
+   * - die_area_um2
+     - 6,869,400
    * - core
-     - 40.02, 40.80 to 3169.86, 2099.84 um (6,444,466 um2, 45.0%)
+     - 3129.84 um x 2059.04 um, from 40.02, 40.80 to 3169.86, 2099.84 um
+   * - core area
+     - 6,444,466 um2 (45.0% starting utilization)
 
-These figures come from the first synthesis (run synth-1) and are recomputed by
-``flow/floorplan.tcl`` from each new netlist, so the outline follows the cell area.
+This is the block's outline, stated at RTL freeze. The figures come from the synthesized netlist
+of the frozen RTL (run synth-1; the netlist has not changed since), and ``flow/floorplan.tcl``
+recomputes them from the netlist it is given, so a later netlist would move the outline with its
+cell area.
 
 Macros
 ~~~~~~

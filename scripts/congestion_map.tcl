@@ -1,11 +1,12 @@
 # Congestion map and layout picture of a globally routed database.
-# Run as: openroad -exit -no_init scripts/congestion_map.tcl DATABASE NAME (from the repository root)
+# Run as: DATABASE=FILE.odb NAME=NAME openroad -exit -no_init scripts/congestion_map.tcl
+# (from the repository root)
 # Writes build/puffin_tof/reports/NAME_congestion.csv (the highest usage of met2 to met4 in
 # each router cell outside the macros, in percent of its tracks, and its overflow on met1 to
 # met4), NAME_layout.png and NAME_congestion.png. It fails on a database without a global
 # route.
-set database [lindex $argv 0]
-set name [lindex $argv 1]
+set database $::env(DATABASE)
+set name $::env(NAME)
 set build_dir build/puffin_tof
 set report_dir $build_dir/reports
 read_db $database
@@ -41,12 +42,12 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
     foreach layer $overflow_layers {
       set capacity [$grid getCapacity $layer $i $j]
       set usage [$grid getUsage $layer $i $j]
-      incr total_usage $usage
+      set total_usage [expr {$total_usage + $usage}]
       if {$usage > $capacity} {
-        incr overflow [expr {$usage - $capacity}]
+        set overflow [expr {$overflow + $usage - $capacity}]
       }
     }
-    incr total_overflow $overflow
+    set total_overflow [expr {$total_overflow + $overflow}]
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     set covered 0
@@ -65,7 +66,7 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
         set usage [expr {max($usage, 100.0 * [$grid getUsage $layer $i $j] / $capacity)}]
       }
     }
-    puts $channel [format "%.2f,%.2f,%.2f,%.2f,%.0f,%d" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+    puts $channel [format "%.2f,%.2f,%.2f,%.2f,%.0f,%.0f" [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
       [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] $usage $overflow]
   }
 }
