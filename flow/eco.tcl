@@ -5,7 +5,7 @@ source flow/reports.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/eco.rpt w]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # SIGN-OFF MODES WITH EXTRACTED PARASITICS
 # Each corner's SPEF comes from the routed layout in a session of its own. It is read

@@ -14,12 +14,40 @@ proc overflow {log} {
   return -1
 }
 
+# Overflow in the router cells of the stored map, split into cells with tracks and cells
+# with none. A cell under a macro's long edge that the macro covers almost whole has no
+# track, and the macro pin in it counts one overflow whatever the route.
+proc stored_overflow {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set open 0
+  set closed 0
+  foreach name {met1 met2 met3 met4} {
+    set layer [[$block getTech] findLayer $name]
+    for {set i 0} {$i < [llength [$grid getGridX]] - 1} {incr i} {
+      for {set j 0} {$j < [llength [$grid getGridY]] - 1} {incr j} {
+        set capacity [$grid getCapacity $layer $i $j]
+        set usage [$grid getUsage $layer $i $j]
+        if {$usage > $capacity} {
+          if {$capacity > 0} {
+            set open [expr {$open + $usage - $capacity}]
+          } else {
+            set closed [expr {$closed + $usage - $capacity}]
+          }
+        }
+      }
+    }
+  }
+  return [list [expr {int($open)}] [expr {int($closed)}]]
+}
+
 # ROUTING LAYERS
-# Signals and clocks stay on met1 to met4, since met5 belongs to the chip. The first
-# global route after the tree used a quarter of the derated tracks (met1 30 %, met2 28 %,
-# met3 26 %, met4 14 %), so met1 and met2 keep the larger share for pin access in the
-# cell rows and met3 and met4 give up little.
-set_routing_layers -signal met1-met4 -clock met3-met4
+# Signals and clocks stay on met1 to met4, since met5 belongs to the chip. met1 and met2
+# keep the larger share for pin access in the cell rows, and met3 and met4 give up little.
+# Clock nets take the same layers as signals: held to met3 and met4, the tree's leaf nets
+# overflowed those layers in the middle band (359 after 50 rounds, 242 on met3 and 106 on
+# met4), and with met1 to met4 the same database routed with 11, all in cells with no track.
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
@@ -43,9 +71,12 @@ detailed_placement
 tee -variable groute_log [list global_route -end_incremental -allow_congestion -verbose]
 
 # The incremental route of the repaired nets runs no overflow iterations. Where it leaves
-# overflow, every net is routed again from the start.
-if {[overflow $groute_log] != 0} {
-  puts $report "overflow after the incremental route of the repairs: [overflow $groute_log]; routed again"
+# overflow in cells with tracks, every net is routed again from the start.
+# The stored map may not follow an incremental route, so the router's own total counts too.
+lassign [stored_overflow] open_overflow closed_overflow
+set open_overflow [expr {max($open_overflow, [overflow $groute_log] - $closed_overflow)}]
+if {$open_overflow != 0} {
+  puts $report "overflow after the incremental route of the repairs: $open_overflow in cells with tracks; routed again"
   tee -variable groute_log [list global_route -congestion_iterations 50 -allow_congestion -verbose]
 }
 estimate_parasitics -global_routing
@@ -65,7 +96,9 @@ set groute_overflow [overflow $groute_log]
 if {$groute_overflow < 0} {
   set groute_overflow $first_overflow
 }
-puts $report "global route overflow after repair and antennas: $groute_overflow"
+lassign [stored_overflow] open_overflow closed_overflow
+set open_overflow [expr {max($open_overflow, $groute_overflow - $closed_overflow)}]
+puts $report "global route overflow after repair and antennas: $groute_overflow; in the stored map $open_overflow in cells with tracks, $closed_overflow at macro pins in cells with none"
 
 # Timing in the sign-off modes, where scan_en and test_mode are held
 read_sdc constraints/puffin_tof_func.sdc
@@ -76,12 +109,14 @@ set func [report_corners $report func]
 write_db $build_dir/5_global_route.odb
 
 # Detailed routing takes about an hour on this block, so it starts only from a global
-# route with no overflow, setup within 0.3 ns and hold within 20 ps of closure. The
-# database is written first, so that the figures can be read from it either way.
+# route with no overflow in cells that have tracks, setup within 0.3 ns and hold within
+# 20 ps of closure. Overflow at macro pins in cells with no track is reported and listed as
+# open, since no route can clear it. The database is written first, so that the figures
+# can be read from it either way.
 lassign [dict get $func ss] setup_ss hold_ss
 lassign [dict get $func ff] setup_ff hold_ff
 close $report
-if {$groute_overflow != 0 || $setup_ss < -0.3 || min($hold_ss, $hold_ff) < -0.02} {
+if {$open_overflow != 0 || $setup_ss < -0.3 || min($hold_ss, $hold_ff) < -0.02} {
   file rename -force $build_dir/5_global_route.odb $build_dir/5_global_route.rejected.odb
-  error "no detailed route: overflow $groute_overflow, setup $setup_ss ns, hold [expr {min($hold_ss, $hold_ff)}] ns"
+  error "no detailed route: overflow $open_overflow in cells with tracks, setup $setup_ss ns, hold [expr {min($hold_ss, $hold_ff)}] ns"
 }

@@ -15,6 +15,16 @@ failed as it should. The bad inputs are not kept.
      - exit 1, six failures, among them ``FAIL station[0].u_station.u_constants.u_macro R0 PLACED
        in the top row (planned R270, fixed)`` and ``FAIL standard cells inside the 10 um macro
        halos: 66``
+   * - ``scripts/check_floorplan.tcl``, macro edges against router cells
+     - the placed database of the floorplan before the rows moved (band-facing edges covering
+       3.35 and 3.63 um of their router cells)
+     - exit 1, ``53 passed, 8 failed``, each ``FAIL ... band-facing edge covers 3.63 um of its
+       router cell (at most 1.2)`` (the limit then; it is 1.4 um now, with the outer edges at
+       most 6.0 um)
+   * - ``scripts/check_clocks.tcl``
+     - the stitched database before the clock tree
+     - exit 1, ``FAIL  clk drives 5263 pins ... (a built tree drives a trunk buffer)`` and the
+       same for ``ring_clk``
    * - ``scripts/check_scan.tcl``
      - a ring_clk chain's SCD swapped with a clk chain's; a synchronizer first stage's Q fed into
        chain 7

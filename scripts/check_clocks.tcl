@@ -1,7 +1,7 @@
 # Clock arrival at the port registers and the SRAM clock pins, one corner to a session.
-# Run as: CORNER=ss|ff|tt openroad -exit -no_init scripts/check_clocks.tcl [DATABASE]
+# Run as: CORNER=ss|ff|tt [DATABASE=FILE.odb] openroad -exit -no_init scripts/check_clocks.tcl
 # (from the repository root; the database defaults to the final one, and its extracted
-# parasitics build/puffin_tof/6_final_CORNER.spef come from flow/timing_views.tcl).
+# parasitics, FILE_CORNER.spef beside it, come from flow/timing_views.tcl).
 #
 # Sign-off's clock figures count the registers only. This script adds, for each mode:
 # - insertion delay, mean and spread of each clock over its registers;
@@ -15,7 +15,7 @@
 set design puffin_tof
 set corner $::env(CORNER)
 set build_dir build/$design
-set database [expr {$argc > 0 ? [lindex $argv 0] : "$build_dir/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/6_final.odb"}]
 set spef [regsub {\.odb$} $database "_$corner.spef"]
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set libraries {ss sky130_fd_sc_hd__ss_100C_1v60 ff sky130_fd_sc_hd__ff_n40C_1v95 tt sky130_fd_sc_hd__tt_025C_1v80}
@@ -68,14 +68,11 @@ proc registers_of {cells} {
   return [dict keys $found]
 }
 
-# A built tree has buffers between each clock port and its registers
-set tree_buffers 0
-foreach inst [$block getInsts] {
-  if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
-    incr tree_buffers
-  }
+# A built tree: each clock port drives a trunk buffer, not the registers themselves
+foreach port {clk ring_clk} {
+  set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
+  check {$loads >= 1 && $loads <= 4} "$port drives $loads pins in $database (a built tree drives a trunk buffer)"
 }
-check {$tree_buffers > 0} "clock tree buffers in $database: $tree_buffers"
 check {[file exists $spef]} "extracted parasitics $spef"
 if {$failures > 0} {
   exit 1

@@ -41,12 +41,23 @@ Placement, scan and CI figures come from commit `ad4d6e9`, built from a clean ch
 .ci/run
 ```
 
-It runs `make ci`: the testbench, its mutants and the four-state check on the RTL, synthesis for
+It runs `make ci`: the testbench, its coverage, its mutants and the four-state check on the RTL, synthesis for
 both kits, the floorplan, power grid, placement and scan stitching, the floorplan and scan checks,
 `signoff run --early` on the stitched database and on the IHP netlist, and the IHP setup check.
 
-Other targets: `make groute` (congestion map of the placed design), `make scan-flush` (shift
-through every chain on the stitched netlist), `make stream-match`, `make bench`, `make mutants`.
+Other targets:
+
+- `make gds` and `make final-views`: the flow to the routed, filled database, GDS, netlist,
+  abstract LEF, and per corner the extracted SPEF, timing model and hand-off SDC; each stage
+  writes its database under `build/puffin_tof/` and is redone only when its inputs' content
+  changes;
+- `make signoff`: everything from the committed files to GDS, then `signoff run` on the sky130
+  configuration in full and on the IHP reference's netlist-level checks, and every own check
+  (floorplan, scan, scan flush on the final netlist, four-state, stream match on the routed
+  netlist, clock arrival and slew, utilization, IHP setup); it fails if any of them fails;
+- `make groute` (congestion map of the placed design), `make scan-flush` (shift through every
+  chain on the stitched netlist), `make stream-match`, `make bench`, `make coverage`,
+  `make mutants`.
 
 ## Tools
 
