@@ -70,7 +70,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 # OPENROAD STAGES
 # Each stage reads the database of the one before and writes its own, from the
 # repository root, with its log in the stage folder.
-# The thread count is pinned (4, or 8 for detailed routing), since a run repeats
+# The thread count is pinned (4, or 12 for detailed routing), since a run repeats
 # exactly only at a fixed count.
 define stage
 $(STAMPS)/$(1).md5: FORCE $(2)
@@ -88,8 +88,8 @@ $(eval $(call stage,scan,$(BUILD)/4_place.odb,constraints/$(DESIGN)_shift.sdc,4_
 $(eval $(call stage,groute,$(BUILD)/4_place.odb,scripts/layout_picture.py,5_groute.odb))
 $(eval $(call stage,cts,$(BUILD)/4_scan.odb,flow/reports.tcl constraints/$(DESIGN)_shift.sdc,5_cts.odb))
 $(eval $(call stage,global_route,$(BUILD)/5_cts.odb,flow/reports.tcl,5_global_route.odb))
-$(eval $(call stage,route,$(BUILD)/5_global_route.odb,,6_route.odb,8))
-$(eval $(call stage,eco,$(BUILD)/6_route.odb $(BUILD)/6_route_ss.spef $(BUILD)/6_route_ff.spef,flow/reports.tcl constraints/$(DESIGN)_shift.sdc,6_eco.odb,8))
+$(eval $(call stage,route,$(BUILD)/5_global_route.odb,,6_route.odb,12))
+$(eval $(call stage,eco,$(BUILD)/6_route.odb $(BUILD)/6_route_ss.spef $(BUILD)/6_route_ff.spef,flow/reports.tcl constraints/$(DESIGN)_shift.sdc,6_eco.odb,12))
 $(eval $(call stage,finish,$(BUILD)/6_eco.odb,,6_final.odb))
 
 # Extraction, timing and, for the final layout, the timing views and hand-off SDC, one
