@@ -77,7 +77,10 @@ lassign [stored_overflow] open_overflow closed_overflow
 set open_overflow [expr {max($open_overflow, [overflow $groute_log] - $closed_overflow)}]
 if {$open_overflow != 0} {
   puts $report "overflow after the incremental route of the repairs: $open_overflow in cells with tracks; routed again"
-  tee -variable groute_log [list global_route -congestion_iterations 50 -allow_congestion -verbose]
+  # The router keeps the report file name of its first call by reference, and a second
+  # full route without one stopped with ODB-0269 on a freed name; each full call names one.
+  tee -variable groute_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/global_route_congestion_2.rpt]
 }
 estimate_parasitics -global_routing
 puts $report "\nGLOBAL ROUTE, AFTER REPAIR"

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
 
 # A diode that the wires still need is added, and its nets are routed again
@@ -20,7 +20,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  detailed_route \
     -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 
