@@ -86,3 +86,46 @@ and ``flow/global_route.tcl`` gates the detailed route on overflow in cells that
 Earlier, grt-0 (scratch, macro rows at 45.03 and 1411.15 um, the uncommitted placement) overflowed
 along the lower row's top edge, which covered 3.6 um of its router cells: the reason the rows
 were moved (commit ``e5d07df``).
+
+route-1: the flow's own global-route stage
+------------------------------------------
+
+``make global-route`` at commit ``b0e726f`` routed cts-3 with 11 overflow (as grt-3c), found
+func setup -1.112 ns at ss and hold -0.438 ns at ff with global-route parasitics (hold misses on
+scan-in pins, as the clock nets moved from the met3 estimate of the tree to met1 to met4), and
+repaired them; the incremental route of the repairs left 14 (three in cells with tracks), so the
+stage routed every net again. That second full route stopped with ODB-0269: the router had kept
+the report file name of its first call by reference and read it freed. The stage now names a
+report file in each full call (commit ``bc1e185``) and was started again. A scratch detailed
+route of grt-3c showed that ``detailed_route`` no longer takes ``-bottom_routing_layer`` (DRT-0509),
+so ``flow/route.tcl`` and ``flow/eco.tcl`` take the layers from ``set_routing_layers``.
+
+Second start (commit ``bc1e185``, same database): the first full route again left 11 (all in
+cells with no track). Repair with global-route parasitics started from setup -1.112 ns at ss
+(385 endpoints) and ended with four endpoints it could not repair (RSZ-0062; its last line
+reads a worst slack of 0.041 ns against its margin), and took hold at ff from -0.438 to
++0.056 ns (280 endpoints; RSZ-0064, short of the 0.1 ns margin). The incremental route of
+the repairs left 14, three of them in cells with tracks (two on met1, one on met2), so every net
+was routed again: 11 again, but the new wires moved the timing back to setup -0.564 ns at ss and
+hold -0.296 ns at ff. Antenna repair then found 2,554 violations, inserted 931 jumpers on 838
+nets and 10,406 diodes. With setup short of the gate's -0.3 ns, the stage does not hand the
+database to detailed routing. What this shows for the next start:
+
+- repair and a full route from the start do not commute: the full route must come first and the
+  repair after it, with the few cells the incremental route overflows accepted into the detailed
+  route or routed again incrementally;
+- the hold misses at global route are on scan-in pins, where launch and capture registers hang
+  on different leaf nets: the tree was built and repaired with clock wires estimated on met3
+  (``set_wire_rc -clock -layer met3``), and they now route on met1 to met4;
+- the antenna repair adds about 10,000 diodes on this die; its cost to detailed routing is not
+  yet known.
+
+Scratch detailed route of grt-3c (no repair, no diodes, 8 threads): 52,697 violations after the
+first pass, mostly shorts and spacing on met1, falling to 2,690 after the fourth and 791 after the
+twelfth, all on met3 and met4 (met4 spacing 442, met4 minimum step 123, shorts 130, met3 spacing
+96). It was still running when this record was written; where those 791 lie, and whether they
+sit at the SRAM pins (design review R11), is not yet analysed.
+
+Design review R4 and R13 at global route: with the clocks on met1 to met4 there is no overflow in
+the station and capture gaps, the middle band or along the event bus (grt-3c and the flow's own
+route). R11 needs the finished detailed route.

@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Setup and hold are the worst slack in ``func`` at
 ss_100C_1v60 and ff_n40C_1v95; before the clock tree the clocks are ideal and the parasitics are
 estimated from placement. Overflow is the global router's total. Area is the standard-cell area
-without the macros and taps. Hold in the place rows is the worst of the two corners.
+without the macros and taps. Hold in the place rows is the worst of the two corners. The route-1
+row reads the flow SDC (scan and test enables free) with global-route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,73 @@ without the macros and taps. Hold in the place rows is the worst of the two corn
      - 
      - 0.79
      - place-1.rst
+   * - place-2
+     - placement (commit ``8d3de16``)
+     - +0.768
+     - 0
+     - +0.165
+     - 3.388
+     - 
+     - 
+     - 0.80
+     - route-1.rst
+   * - cts-2
+     - clock tree, scratch global route
+     - +0.052
+     - 0
+     - +0.096
+     - 
+     - 303
+     - 
+     - 
+     - route-1.rst
+   * - place-3
+     - placement (commit ``0cb9cb3``, CI)
+     - +0.579
+     - 0
+     - +0.133
+     - 3.354
+     - 
+     - 
+     - 0.80
+     - route-1.rst
+   * - cts-3
+     - clock tree
+     - +0.061
+     - 0
+     - +0.098
+     - 
+     - 
+     - 
+     - 
+     - route-1.rst
+   * - grt-3
+     - global route, clocks on met3-met4
+     - 
+     - 
+     - 
+     - 
+     - 359
+     - 
+     - 
+     - route-1.rst
+   * - grt-3c
+     - global route, clocks on met1-met4 (scratch)
+     - 
+     - 
+     - 
+     - 
+     - 11
+     - 
+     - 
+     - route-1.rst
+   * - route-1
+     - global route, repair, second full route, antennas (commit ``bc1e185``)
+     - -0.564
+     - -2.169
+     - -0.296
+     - 
+     - 11
+     - 
+     - 
+     - route-1.rst

@@ -12,28 +12,39 @@ reference, from the same SystemVerilog. It has about 75,000 standard cells and e
 
 ![placed layout](runs/place-1/layout.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement and scan
-stitching are in place; the clock tree, routing, GDS and the full sign-off run are open.
+**Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow runs from synthesis
+through placement, scan stitching, the clock tree and global routing. The global-route stage
+does not yet hand its database to detailed routing: after repair and a second full route, setup
+reads -0.564 ns at ss with global-route parasitics, against the stage's gate of -0.3 ns
+(runs/route-1.rst). The detailed route, ECO, GDS and the full sign-off run are stages of the flow
+(`make signoff`) but have not run on this block, so no full `signoff run` exists.
 
 ## Targets and results
 
-Placement, scan and CI figures come from commit `ad4d6e9`, built from a clean checkout by `.ci/run` (41 minutes, all steps passed), in the runs named; runs/runs.rst has the table of runs. Synthesis, bench, mutant and coverage figures are from the same RTL.
+Placement, scan and CI figures come from commit `0cb9cb3`, built from a clean checkout by
+`.ci/run` (40 minutes, all steps passed; `.ci/run` passed again on `2be75c7`, 41 minutes);
+clock-tree and global-route figures come from the runs named, built by `make` from commits
+`b0e726f` and `bc1e185`, whose flow files are those of the current commit. runs/runs.rst has
+the table of runs, runs/route-1.rst the clock-tree and routing runs. Synthesis, bench, mutant and
+coverage figures are from the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz), WNS within 5% (-0.62 ns) | WNS +0.913 ns, TNS 0 (ideal clocks, estimated parasitics) | place-1 |
-| hold at ff_n40C_1v95, placed (ideal clocks) | no violation | WNS +0.157 ns | place-1 |
-| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 1.919 ns, open | place-1 |
-| global route | no overflow | 0 | place-1 |
+| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +0.579 ns, TNS 0 (ideal clocks, estimated parasitics) | place-3 |
+| core clock after the tree | 12.475 ns | WNS +0.061 ns at ss, hold +0.098 ns at ff (estimated parasitics) | cts-3 |
+| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
+| global route after the tree | no overflow | 11, all at macro pins in router cells with no track; open | grt-3c, route-1 |
+| timing at global route, after repair and a second full route | setup within 0.3 ns, hold within 20 ps | setup -0.564 ns at ss, hold -0.296 ns at ff (flow SDC); open | route-1 |
+| detailed route | no violation | not run on the flow's database; a scratch route of grt-3c stood at 791 violations on met3 and met4 after 12 passes | route-1 |
 | standard cells | planned 36,000, corrected to about 75,000 | 75,461 (72,155 without buffers and ties) | synth-1 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; routed netlist not run | bench |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; routed netlist not yet made | bench |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches | bench |
-| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-1 |
-| IR drop, DRC, LVS, antenna, routed timing | sign-off | not run yet | |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | bench |
+| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
+| routed timing, IR drop, DRC, LVS, antenna | sign-off | not run yet | |
 
 ## Test command
 
@@ -85,14 +96,28 @@ block off.
 
 Closed:
 
-- specification (doc/plan.rst, doc/interface.rst), reference model, RTL, testbench with twelve
-  runs, both figures meeting their goals, mutants and coverage above their bars;
+- specification (doc/plan.rst, doc/interface.rst), reference model, RTL (frozen at `d57dd19`),
+  testbench with twelve runs, both figures meeting their goals, mutants and coverage above
+  their bars, coverage in CI;
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup;
-- floorplan, power grid, placement and scan stitching, with CI checks.
+- floorplan, power grid, placement and scan stitching, with CI checks; the outline stated in the
+  plan (Floorplan);
+- clock tree with setup and hold met on estimated parasitics, and the global route after it with
+  no overflow in router cells that have tracks.
 
 Open:
 
-- clock tree, routing, fill, GDS and hand-off views (scripts under test, not yet in the flow);
-- the full `signoff run` in both modes, IR drop, DRC and LVS;
-- the stream match on the routed sky130 netlist;
-- RTL freeze and the stated final outline.
+- global route overflow of 11 at the upper macro row's north edge, and timing at global route
+  after the second full route (signoff/pending); the next start repairs after the last full
+  route and builds the tree with clock wires estimated on the layers they now route on;
+- detailed route, ECO, fill, GDS and hand-off views: stages of the flow, not yet run on the
+  flow's database; a scratch detailed route stopped near 790 violations on met3 and met4, not yet
+  located;
+- the full `signoff run` in both modes, IR drop, DRC and LVS, and `runs/signoff.csv`;
+- the stream match, scan flush and clock check on the routed netlist;
+- final utilization (scripts/utilization.tcl needs the final database);
+- CI takes about 41 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
+- the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
+  lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
+  `signoff run` of that configuration stops with "no files.odb" on every check that reads a
+  routed database; those checks are not run for the reference.
