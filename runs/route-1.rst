@@ -129,3 +129,7 @@ sit at the SRAM pins (design review R11), is not yet analysed.
 Design review R4 and R13 at global route: with the clocks on met1 to met4 there is no overflow in
 the station and capture gaps, the middle band or along the event bus (grt-3c and the flow's own
 route). R11 needs the finished detailed route.
+
+Pictures of grt-3c, written by ``scripts/congestion_map.tcl``: ``route-1/layout.png`` (cells,
+macros, grid and pins) and ``route-1/congestion.png`` (router cells at 80, 90 and 100% of their
+tracks on met2 to met4, in yellow, orange and red).

@@ -10,7 +10,7 @@ The block is built for sky130hd (laid out, to be signed off) and synthesized for
 reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![placed layout](runs/place-1/layout.png)
+![global-routed layout, run grt-3c](runs/route-1/layout.png)
 
 **Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow runs from synthesis
 through placement, scan stitching, the clock tree and global routing. The global-route stage
