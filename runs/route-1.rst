@@ -108,8 +108,10 @@ reads a worst slack of 0.041 ns against its margin), and took hold at ff from -0
 the repairs left 14, three of them in cells with tracks (two on met1, one on met2), so every net
 was routed again: 11 again, but the new wires moved the timing back to setup -0.564 ns at ss and
 hold -0.296 ns at ff. Antenna repair then found 2,554 violations, inserted 931 jumpers on 838
-nets and 10,406 diodes. With setup short of the gate's -0.3 ns, the stage does not hand the
-database to detailed routing. What this shows for the next start:
+nets and 10,406 diodes in its first round, and was still in its later rounds, 25 minutes on,
+when this record was written; the stage's gate (func mode, setup -0.3 ns, hold -0.02 ns) had not
+yet been read, and the flow SDC's -0.564 ns would fail it if func mode reads the same. What this
+shows for the next start:
 
 - repair and a full route from the start do not commute: the full route must come first and the
   repair after it, with the few cells the incremental route overflows accepted into the detailed
@@ -123,7 +125,7 @@ database to detailed routing. What this shows for the next start:
 Scratch detailed route of grt-3c (no repair, no diodes, 8 threads): 52,697 violations after the
 first pass, mostly shorts and spacing on met1, falling to 2,690 after the fourth and 791 after the
 twelfth, all on met3 and met4 (met4 spacing 442, met4 minimum step 123, shorts 130, met3 spacing
-96). It was still running when this record was written; where those 791 lie, and whether they
+96), and 855 after the nineteenth. It was still running when this record was written; where those 791 lie, and whether they
 sit at the SRAM pins (design review R11), is not yet analysed.
 
 Design review R4 and R13 at global route: with the clocks on met1 to met4 there is no overflow in

@@ -14,9 +14,9 @@ reference, from the same SystemVerilog. It has about 75,000 standard cells and e
 
 **Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow runs from synthesis
 through placement, scan stitching, the clock tree and global routing. The global-route stage
-does not yet hand its database to detailed routing: after repair and a second full route, setup
-reads -0.564 ns at ss with global-route parasitics, against the stage's gate of -0.3 ns
-(runs/route-1.rst). The detailed route, ECO, GDS and the full sign-off run are stages of the flow
+has not yet handed a database to detailed routing: after repair and a second full route, setup
+read -0.564 ns at ss with global-route parasitics in the flow SDC, against the stage's gate of
+-0.3 ns, and its antenna repair had not finished (runs/route-1.rst). The detailed route, ECO, GDS and the full sign-off run are stages of the flow
 (`make signoff`) but have not run on this block, so no full `signoff run` exists.
 
 ## Targets and results
@@ -35,7 +35,7 @@ coverage figures are from the frozen RTL.
 | half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
 | global route after the tree | no overflow | 11, all at macro pins in router cells with no track; open | grt-3c, route-1 |
 | timing at global route, after repair and a second full route | setup within 0.3 ns, hold within 20 ps | setup -0.564 ns at ss, hold -0.296 ns at ff (flow SDC); open | route-1 |
-| detailed route | no violation | not run on the flow's database; a scratch route of grt-3c stood at 791 violations on met3 and met4 after 12 passes | route-1 |
+| detailed route | no violation | not run on the flow's database; a scratch route of grt-3c stood at 791 violations on met3 and met4 after 12 passes, 855 after 19 | route-1 |
 | standard cells | planned 36,000, corrected to about 75,000 | 75,461 (72,155 without buffers and ties) | synth-1 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
