@@ -16,6 +16,8 @@ STAMPS := build/stamps
 OPENROAD := openroad -threads 4 -exit -no_init
 YOSYS := TMPDIR=/tmp yosys
 SIGNOFF := signoff run -j 4
+# The full run of the routed block: its DRC and extraction take most of an hour
+SIGNOFF_FULL := signoff run -j 12
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SKY130_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -211,7 +213,7 @@ utilization: $(BUILD)/6_final.odb
 # own checks. Each runs even when one before it failed; any failure fails the target.
 OWN_CHECKS := check-floorplan check-scan scan-flush-final xcheck stream-match check-clocks utilization ihp-sta
 sky130-signoff: gds final-views
-	$(SIGNOFF) signoff/$(DESIGN).toml
+	$(SIGNOFF_FULL) signoff/$(DESIGN).toml
 
 # The IHP reference is a synthesized netlist and is never laid out, so its configuration
 # has no routed database: the checks that read one cannot run on it. It is held to the

@@ -143,7 +143,7 @@ puts $report "cells new, resized or moved: [dict size $moved], nets routed again
 global_route -end_incremental -allow_congestion -verbose
 
 # DETAILED ROUTE
-detailed_route \
+detailed_route -droute_end_iter 8 \
   -output_drc $report_dir/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/eco_antennas_$round.rpt]
@@ -152,7 +152,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route \
+  detailed_route -droute_end_iter 8 \
     -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 global_connect

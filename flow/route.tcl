@@ -9,7 +9,11 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route \
+# The router's count stops falling after about five passes on this block (a scratch route
+# of an earlier global route: 52,697 after the first, 816 after the fifth, 788 after the
+# 15th, 855 after the 19th, at 8 to 12 minutes for each of the first four and 1 to 8 for
+# each later one), so the passes are capped at 12, and at 8 after an antenna repair.
+detailed_route -droute_end_iter 12 \
   -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
 
 # A diode that the wires still need is added, and its nets are routed again
@@ -20,7 +24,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route \
+  detailed_route -droute_end_iter 8 \
     -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 
