@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set stage_input build/puffin_tof/5_global_route.odb
 source flow/common.tcl
+source flow/macro_edges.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/route.rpt w]
 set_routing_layers -signal met1-met4 -clock met1-met4
@@ -9,6 +10,8 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+set blockages [add_macro_edge_blockages]
+puts $report "routing blockages along the SRAM pin edges: [llength $blockages]"
 # The router's count stops falling after about five passes on this block (a scratch route
 # of an earlier global route: 52,697 after the first, 816 after the fifth, 788 after the
 # 15th, 855 after the 19th, at 8 to 12 minutes for each of the first four and 1 to 8 for
@@ -27,6 +30,8 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -droute_end_iter 8 \
     -output_drc $report_dir/route_drc.rpt -verbose 1
 }
+
+remove_blockages $blockages
 
 # REPORTS
 set markers 0
