@@ -12,24 +12,12 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set blockages [add_macro_edge_blockages]
 puts $report "routing blockages along the SRAM pin edges: [llength $blockages]"
-# The router's count stops falling after about five passes on this block (a scratch route
-# of an earlier global route: 52,697 after the first, 816 after the fifth, 788 after the
-# 15th, 855 after the 19th, at 8 to 12 minutes for each of the first four and 1 to 8 for
-# each later one), so the passes are capped at 12, and at 8 after an antenna repair.
-detailed_route -droute_end_iter 12 \
+# The passes end at the router's iteration 5: in run route-3 the count stood at 3,962
+# there (43 minutes with pin access, 12 threads) and fell only to 3,632 over the next five
+# passes (30 minutes, most of them on one thread). Antennas that the wires still break are repaired in the ECO stage,
+# whose detailed route follows in any case; each repair here cost a further route.
+detailed_route -droute_end_iter 5 \
   -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
-
-# A diode that the wires still need is added, and its nets are routed again
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $report_dir/route_antennas_$round.rpt]
-  puts $report "antenna check $round: $violations violating nets"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route -droute_end_iter 8 \
-    -output_drc $report_dir/route_drc.rpt -verbose 1
-}
 
 remove_blockages $blockages
 
