@@ -2,7 +2,6 @@ set ::clock_tree_built 1
 set stage_input build/puffin_tof/6_route.odb
 source flow/common.tcl
 source flow/reports.tcl
-source flow/macro_edges.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/eco.rpt w]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -144,7 +143,6 @@ puts $report "cells new, resized or moved: [dict size $moved], nets routed again
 global_route -end_incremental -allow_congestion -verbose
 
 # DETAILED ROUTE
-set blockages [add_macro_edge_blockages]
 detailed_route -droute_end_iter 8 \
   -output_drc $report_dir/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
@@ -157,7 +155,6 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -droute_end_iter 8 \
     -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
-remove_blockages $blockages
 global_connect
 
 set markers 0

@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 set stage_input build/puffin_tof/5_global_route.odb
 source flow/common.tcl
-source flow/macro_edges.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/route.rpt w]
 set_routing_layers -signal met1-met4 -clock met1-met4
@@ -10,16 +9,12 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-set blockages [add_macro_edge_blockages]
-puts $report "routing blockages along the SRAM pin edges: [llength $blockages]"
 # The passes end at the router's iteration 5: in run route-3 the count stood at 3,962
 # there (43 minutes with pin access, 12 threads) and fell only to 3,632 over the next five
 # passes (30 minutes, most of them on one thread). Antennas that the wires still break are repaired in the ECO stage,
 # whose detailed route follows in any case; each repair here cost a further route.
 detailed_route -droute_end_iter 5 \
   -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
-
-remove_blockages $blockages
 
 # REPORTS
 set markers 0
