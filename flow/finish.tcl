@@ -23,6 +23,23 @@ if {$unconnected > 0} {
   error "$unconnected supply pins are not on a supply net"
 }
 
+# NAMES
+# A net that shares its name with an instance cannot be written as Verilog, where a wire
+# and a cell of one name collide: the clock tree's trunk buffers and their output nets are
+# named alike (clk_trunk_0 and so on), and a netlist reader stopped on them.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+      error "net $name shares its name with an instance and cannot be renamed"
+    }
+    incr renamed
+  }
+}
+puts $report "nets renamed for a name shared with an instance: $renamed"
+
 # DATABASE, DEF AND NETLIST
 # Both are written before any extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
