@@ -116,7 +116,7 @@ foreach mode {func shift} {
 
   # Port registers
   foreach direction {input output} {
-    set ports [lsearch -all -inline -not -regexp [get_full_name [all_${direction}s]] {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$}]
+    set ports [lsearch -all -inline -not -regexp [lmap port [all_${direction}s] {get_full_name $port}] {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$}]
     set worst 0.0
     set worst_name ""
     set count 0
