@@ -140,3 +140,43 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 
      - 
      - route-1.rst
+   * - dr-2
+     - scratch detailed route of grt-3c, five passes
+     - 
+     - 
+     - 
+     - 
+     - 11
+     - 816 (router)
+     - 
+     - route-2.rst
+   * - route-2
+     - global route, repair, antennas; gate rejected (commit ``4dbe5d7`` with the change recorded)
+     - -0.654
+     - -8.901
+     - +0.007
+     - 
+     - 25
+     - 
+     - 
+     - route-2.rst
+   * - route-3
+     - global route, antennas, repair (commit ``5de7cdc``)
+     - -0.279
+     - -1.464
+     - -0.001
+     - 
+     - 19
+     - 
+     - 
+     - route-2.rst
+   * - route-3 (routed)
+     - detailed route to iteration 5 (commit ``6a69b36``), filled in a copy; full sign-off run, unfinished at landing
+     - -0.163
+     - -0.389
+     - -0.009 (at tt)
+     - 
+     - 19
+     - 3,962 (router)
+     - 0.98
+     - route-2.rst

@@ -10,42 +10,56 @@ The block is built for sky130hd (laid out, to be signed off) and synthesized for
 reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![global-routed layout, run grt-3c](runs/route-1/layout.png)
+![routed layout, run route-3](runs/route-3/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow runs from synthesis
-through placement, scan stitching, the clock tree and global routing. The global-route stage
-has not yet handed a database to detailed routing: after repair and a second full route, setup
-read -0.564 ns at ss with global-route parasitics in the flow SDC, against the stage's gate of
--0.3 ns, and its antenna repair had not finished (runs/route-1.rst). The detailed route, ECO, GDS and the full sign-off run are stages of the flow
-(`make signoff`) but have not run on this block, so no full `signoff run` exists.
+**Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow now runs from
+synthesis through placement, scan stitching, the clock tree, global routing with antenna and
+timing repair, and detailed routing; the routed database was filled and streamed to GDS, and
+a full `signoff run` read it (run route-3, runs/route-2.rst). The detailed route is dirty:
+3,962 router markers after six passes, most at the rotated SRAMs' pin edges and some inside
+the macros, where the repair stage's incremental route guided nets across them. The ECO stage
+has not run on it. The full `signoff run` of that database had not finished at landing (its
+DRC deck runs on two threads): of the checks that had reported, 17 passed, and slack,
+electrical, antenna, clocks and rtl failed (figures in signoff/pending and runs/route-2.rst);
+drc, lvs, routing and the project-level checks were still running, so there is no verdict
+and no runs/signoff.csv yet.
 
 ## Targets and results
 
-Placement, scan and CI figures come from commit `0cb9cb3`, built from a clean checkout by
-`.ci/run` (40 minutes, all steps passed; `.ci/run` passed again on `2be75c7`, 41 minutes);
-clock-tree and global-route figures come from the runs named, built by `make` from commits
-`b0e726f` and `bc1e185`, whose flow files are those of the current commit. runs/runs.rst has
-the table of runs, runs/route-1.rst the clock-tree and routing runs. Synthesis, bench, mutant and
-coverage figures are from the frozen RTL.
+Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `01289a1`, 41
+minutes); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route and sign-off
+figures from run route-3, built by `make` at commits `5de7cdc` (global route and repair) and
+`6a69b36` (detailed route), then filled and streamed in a copy of the checkout by
+`flow/finish.tcl` and `flow/gds.py` of commit `51a6697`. runs/runs.rst has the table of runs,
+runs/route-1.rst and runs/route-2.rst the records. Synthesis, bench, mutant and coverage figures
+are from the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +0.579 ns, TNS 0 (ideal clocks, estimated parasitics) | place-3 |
 | core clock after the tree | 12.475 ns | WNS +0.061 ns at ss, hold +0.098 ns at ff (estimated parasitics) | cts-3 |
 | half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
-| global route after the tree | no overflow | 11, all at macro pins in router cells with no track; open | grt-3c, route-1 |
-| timing at global route, after repair and a second full route | setup within 0.3 ns, hold within 20 ps | setup -0.564 ns at ss, hold -0.296 ns at ff (flow SDC); open | route-1 |
-| detailed route | no violation | not run on the flow's database; a scratch route of grt-3c stood at 791 violations on met3 and met4 after 12 passes, 855 after 19 | route-1 |
-| standard cells | planned 36,000, corrected to about 75,000 | 75,461 (72,155 without buffers and ties) | synth-1 |
+| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 19 in cells with tracks after antenna repair; open | route-3 |
+| timing at global route, after antennas and repair | setup within 0.3 ns, hold within 20 ps (the gate before detailed routing) | func: setup -0.279 ns at ss, hold -0.001 ns at ff | route-3 |
+| detailed route | no violation | 3,962 router markers (1,250 against the edge blockages of that run, which are removed before writing); open | route-3 |
+| antennas after detailed route | none | 232 nets (the ECO stage repairs them; not run) | route-3 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,461 synthesized (72,155 without buffers and ties); 111,359 routed, with 23,138 antenna diodes and the tree, repair and hold cells | synth-1, route-3 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; routed netlist not yet made | bench |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; not yet run on the routed netlist | bench, route-3 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | bench |
 | outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
-| routed timing, IR drop, DRC, LVS, antenna | sign-off | not run yet | |
-
+| routed timing, sign-off (before ECO) | setup and hold met in both modes at every corner | setup -0.163 ns at ss, output setup -1.074 ns, hold -0.009 ns at tt; open | route-3 |
+| slew | at most 1 ns | 882 pins over at ss (scan-enable pins of the event-bus registers, worst 2.41 ns); open | route-3 |
+| clock-pin slew | at most 150 ps at tt | 215 ps (61 register clock pins); open | route-3 |
+| antenna | no violation | 232 nets; open | route-3 |
+| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-3 |
+| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-3 |
+| RTL to synthesized netlist | every register's next state equal | 58 registers differ, 2 undecided; not yet diagnosed; open | route-3 |
+| utilization | 45% starting | 45.0% starting, 51.5% final, 26.0% of cells over the area left by macros and halos | route-3 |
+| DRC, LVS | clean | the run had not finished them at landing | route-3 |
 ## Test command
 
 ```
@@ -102,20 +116,28 @@ Closed:
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup;
 - floorplan, power grid, placement and scan stitching, with CI checks; the outline stated in the
   plan (Floorplan);
-- clock tree with setup and hold met on estimated parasitics, and the global route after it with
-  no overflow in router cells that have tracks.
+- clock tree with setup and hold met on estimated parasitics;
+- the flow's stages through detailed routing, fill and GDS, each run at least once on the
+  block (route-3); utilization measured on the filled database.
 
-Open:
+Open (each with its figure in signoff/pending):
 
-- global route overflow of 11 at the upper macro row's north edge, and timing at global route
-  after the second full route (signoff/pending); the next start repairs after the last full
-  route and builds the tree with clock wires estimated on the layers they now route on;
-- detailed route, ECO, fill, GDS and hand-off views: stages of the flow, not yet run on the
-  flow's database; a scratch detailed route stopped near 790 violations on met3 and met4, not yet
-  located;
-- the full `signoff run` in both modes, IR drop, DRC and LVS, and `runs/signoff.csv`;
-- the stream match, scan flush and clock check on the routed netlist;
-- final utilization (scripts/utilization.tcl needs the final database);
+- detailed route: 3,962 router markers after six passes (route-3). Three causes, read from the
+  router's report: the rotated SRAMs' met4 pin stubs on their west and east edges (677 of 816
+  markers in a scratch route without blockages; the met3 and met4 edge blockages of route-3 made
+  that edge worse and are removed again); about 480 met1 and met2 shorts inside the macros on
+  the guides of the 872 nets that the repair stage routed incrementally after reading the
+  database; and the rest near the macro edges. R11 (no pin-access errors at macro pins) is not
+  confirmed;
+- the global route after the tree: 11 overflow at macro pins in router cells with no track
+  (upper row, north edge), 19 in cells with tracks after antenna repair;
+- the ECO stage, the hand-off views of the final layout, and the own checks on the routed
+  netlist: the clock check ran (clock-pin slew failed, arrivals passed); the scan flush and
+  stream match on the routed netlist had not run at landing;
+- the full `signoff run` of the routed block: unfinished at landing (drc, lvs, routing and the
+  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl;
+- the rtl check's 58 registers in the solver, whose next states differ between the RTL and the
+  synthesized netlist: not yet diagnosed;
 - CI takes about 41 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
 - the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
   lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
