@@ -152,9 +152,19 @@ landing is in ``route-3/signoff_log.txt``. Failed, with their figures in signoff
   diagnosed; ``equiv`` (final against synthesized netlist) and ``gatesim`` (the bench on the
   final netlist) passed.
 
+- routing: 4 of 14 items passed; short markers 614 on met1, 460 on met2, 506 on met3 and 61
+  on met4, 615 met3 spacing markers (VGND, the macros' met3 supply pins at their edges, against
+  nets routed through the edge strip while the blockages stood), and 87 shorts between nets.
+
 Passed: design, size, bench, coverage, structure, equiv, crossings, mutants, placement,
 gatesim, parasitics, corners, power, grid, macros, sdc, ir. Still running at landing: drc (the
-kit's deck on two threads, started 11:56 UTC), and lvs, routing, constrained, exceptions,
-levels, goals, faults and record, so the run gave no verdict and ``runs/signoff.csv`` was not
-written. Utilization (``scripts/utilization.tcl`` on the filled database): 45.0 % starting,
+kit's deck on two threads, started 11:56 UTC), and lvs, constrained, exceptions, levels,
+goals, faults and record, so the run gave no verdict and ``runs/signoff.csv`` was not
+written. Own checks on the filled database, in the same copy: the scan flush of the final netlist
+passed (8 chains, 2,467 shifts); the stream match on the routed netlist could not run (no
+model for the scan clock gate ``sky130_fd_sc_hd__sdlclkp_4`` in ``scripts/stream_match.sh``:
+STREAM FAIL); the clock check failed at tt (slew, above) and at ss (``clk`` registers spread
+over 3.04 ns around 6.14 ns of insertion, port registers up to +0.45 ns from the mean, two
+SRAM ``clk0`` pins 0.31 and 0.33 ns from their registers, against 0.3 ns) and passed at ff.
+Utilization (``scripts/utilization.tcl`` on the filled database): 45.0 % starting,
 51.5 % final, 26.0 % of standard cells over the area left by macros and halos.

@@ -20,8 +20,8 @@ a full `signoff run` read it (run route-3, runs/route-2.rst). The detailed route
 the macros, where the repair stage's incremental route guided nets across them. The ECO stage
 has not run on it. The full `signoff run` of that database had not finished at landing (its
 DRC deck runs on two threads): of the checks that had reported, 17 passed, and slack,
-electrical, antenna, clocks and rtl failed (figures in signoff/pending and runs/route-2.rst);
-drc, lvs, routing and the project-level checks were still running, so there is no verdict
+electrical, antenna, clocks, rtl and routing failed (figures in signoff/pending and
+runs/route-2.rst); drc, lvs and the project-level checks were still running, so there is no verdict
 and no runs/signoff.csv yet.
 
 ## Targets and results
@@ -47,7 +47,7 @@ are from the frozen RTL.
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; not yet run on the routed netlist | bench, route-3 |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; on the routed netlist the script cannot run (no model for the scan clock gate) | bench, route-3 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | bench |
 | outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
@@ -59,6 +59,7 @@ are from the frozen RTL.
 | equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-3 |
 | RTL to synthesized netlist | every register's next state equal | 58 registers differ, 2 undecided; not yet diagnosed; open | route-3 |
 | utilization | 45% starting | 45.0% starting, 51.5% final, 26.0% of cells over the area left by macros and halos | route-3 |
+| routing (router rules, shorts) | clean | 4 of 14 items; 87 shorts between nets; open | route-3 |
 | DRC, LVS | clean | the run had not finished them at landing | route-3 |
 ## Test command
 
@@ -131,11 +132,12 @@ Open (each with its figure in signoff/pending):
   confirmed;
 - the global route after the tree: 11 overflow at macro pins in router cells with no track
   (upper row, north edge), 19 in cells with tracks after antenna repair;
-- the ECO stage, the hand-off views of the final layout, and the own checks on the routed
-  netlist: the clock check ran (clock-pin slew failed, arrivals passed); the scan flush and
-  stream match on the routed netlist had not run at landing;
-- the full `signoff run` of the routed block: unfinished at landing (drc, lvs, routing and the
-  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl;
+- the ECO stage and the hand-off views of the final layout; on the filled database the scan
+  flush passed, the clock check failed at tt (clock-network slew) and ss (arrival spread) and
+  passed at ff, and the stream match could not run (its script has no model for the scan clock
+  gate);
+- the full `signoff run` of the routed block: unfinished at landing (drc, lvs and the
+  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl, routing;
 - the rtl check's 58 registers in the solver, whose next states differ between the RTL and the
   synthesized netlist: not yet diagnosed;
 - CI takes about 41 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
