@@ -156,10 +156,14 @@ landing is in ``route-3/signoff_log.txt``. Failed, with their figures in signoff
   on met4, 615 met3 spacing markers (VGND, the macros' met3 supply pins at their edges, against
   nets routed through the edge strip while the blockages stood), and 87 shorts between nets.
 
+- lvs: 8 of 10 items passed; 2,171 faults at the SRAMs' edges (wires touching a macro's inner
+  met1: the wires on guides across the macros) and 19 shorts, one of them joining VPWR and VGND
+  with a signal net near (716.45, 635.12) um.
+
 Passed: design, size, bench, coverage, structure, equiv, crossings, mutants, placement,
 gatesim, parasitics, corners, power, grid, macros, sdc, ir. Still running at landing: drc (the
-kit's deck on two threads, started 11:56 UTC), and lvs, constrained, exceptions, levels,
-goals, faults and record, so the run gave no verdict and ``runs/signoff.csv`` was not
+kit's deck on two threads, started 11:56 UTC), and constrained, exceptions, levels, goals,
+faults and record, so the run gave no verdict and ``runs/signoff.csv`` was not
 written. Own checks on the filled database, in the same copy: the scan flush of the final netlist
 passed (8 chains, 2,467 shifts); the stream match on the routed netlist could not run (no
 model for the scan clock gate ``sky130_fd_sc_hd__sdlclkp_4`` in ``scripts/stream_match.sh``:

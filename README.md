@@ -20,14 +20,14 @@ a full `signoff run` read it (run route-3, runs/route-2.rst). The detailed route
 the macros, where the repair stage's incremental route guided nets across them. The ECO stage
 has not run on it. The full `signoff run` of that database had not finished at landing (its
 DRC deck runs on two threads): of the checks that had reported, 17 passed, and slack,
-electrical, antenna, clocks, rtl and routing failed (figures in signoff/pending and
-runs/route-2.rst); drc, lvs and the project-level checks were still running, so there is no verdict
+electrical, antenna, clocks, rtl, routing and lvs failed (figures in signoff/pending and
+runs/route-2.rst); drc and the project-level checks were still running, so there is no verdict
 and no runs/signoff.csv yet.
 
 ## Targets and results
 
-Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `01289a1`, 41
-minutes); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route and sign-off
+Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `01289a1` in 41
+minutes and on `51a6697` in 38); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route and sign-off
 figures from run route-3, built by `make` at commits `5de7cdc` (global route and repair) and
 `6a69b36` (detailed route), then filled and streamed in a copy of the checkout by
 `flow/finish.tcl` and `flow/gds.py` of commit `51a6697`. runs/runs.rst has the table of runs,
@@ -60,7 +60,8 @@ are from the frozen RTL.
 | RTL to synthesized netlist | every register's next state equal | 58 registers differ, 2 undecided; not yet diagnosed; open | route-3 |
 | utilization | 45% starting | 45.0% starting, 51.5% final, 26.0% of cells over the area left by macros and halos | route-3 |
 | routing (router rules, shorts) | clean | 4 of 14 items; 87 shorts between nets; open | route-3 |
-| DRC, LVS | clean | the run had not finished them at landing | route-3 |
+| LVS | clean | 2,171 faults at the SRAM edges and 19 shorts (one joining VPWR and VGND); open | route-3 |
+| DRC | clean | the run had not finished it at landing | route-3 |
 ## Test command
 
 ```
@@ -136,8 +137,8 @@ Open (each with its figure in signoff/pending):
   flush passed, the clock check failed at tt (clock-network slew) and ss (arrival spread) and
   passed at ff, and the stream match could not run (its script has no model for the scan clock
   gate);
-- the full `signoff run` of the routed block: unfinished at landing (drc, lvs and the
-  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl, routing;
+- the full `signoff run` of the routed block: unfinished at landing (drc and the
+  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl, routing, lvs;
 - the rtl check's 58 registers in the solver, whose next states differ between the RTL and the
   synthesized netlist: not yet diagnosed;
 - CI takes about 41 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
