@@ -40,7 +40,7 @@ TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $SKY130_LIB; write_veril
 TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $IHP_LIB; write_verilog -noattr $OUT/ihp_cells.v" \
   > "$OUT/ihp_cells.log" 2>&1 || fail "Yosys could not read $IHP_LIB"
 
-for cell in sky130_fd_sc_hd__sdlclkp_1 sg13g2_slgcp_1; do
+for cell in sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4 sg13g2_slgcp_1; do
   cat << EOF
 module $cell (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
   reg enable;
