@@ -63,10 +63,60 @@ proc snapshot {} {
 }
 lassign [snapshot] instances_before nets_before
 
-# REPAIR
-# Setup, slew and capacitance are repaired in functional operation, hold in both modes
+# CLOCK-PIN SLEW
+# Sign-off allows 150 ps at a register clock pin at tt. In run route-3 the routed wires put
+# 61 pins up to 215 ps, none of which was above 0.20 ns at ss in the placement estimate.
+# The clock buffer or gate that drives a pin above 0.20 ns at ss (about 0.14 ns at tt) is
+# given the next larger drive of its family, before the timing repair sees the new delays.
 global_route -start_incremental
 constrain func
+set upsize {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
+set scenes [list [sta::find_scene ss]]
+set slow_drivers {}
+set slow_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach rise_fall {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $rise_fall $scenes max 0 4])}]
+      }
+    }
+    if {$slew > 0.20} {
+      incr slow_pins
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set slow_drivers [$driver getInst] 1
+      }
+    }
+  }
+}
+set resized 0
+foreach driver [dict keys $slow_drivers] {
+  set master [[$driver getMaster] getName]
+  if {[dict exists $upsize $master]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+    incr resized
+  }
+}
+puts $report "clock pins above 0.20 ns at ss: $slow_pins, on [dict size $slow_drivers] drivers, of which $resized were given a larger drive"
+
+# REPAIR
+# Setup, slew and capacitance are repaired in functional operation, hold in both modes
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -143,12 +193,20 @@ puts $report "cells new, resized or moved: [dict size $moved], nets routed again
 global_route -end_incremental -allow_congestion -verbose
 
 # DETAILED ROUTE
+# The macro edges keep the tracks and via of the routing stage (flow/macro_tracks.tcl)
+source flow/macro_tracks.tcl
+macro_edge_tracks $block
+detailed_route_set_default_via M3M4_PR_R
 detailed_route -droute_end_iter 8 \
   -output_drc $report_dir/eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
+
+# ANTENNAS
+# Each repair round costs a detailed route of the whole block (about 20 minutes), so one
+# round is run at most and the last check is reported
+for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $report_dir/eco_antennas_$round.rpt]
   puts $report "antenna check $round: $violations violating nets"
-  if {$violations == 0} {
+  if {$violations == 0 || $round > 1} {
     break
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10

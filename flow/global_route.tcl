@@ -46,8 +46,7 @@ report_corners $report flow
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
-# The repair reads this database in a session of its own: in the same session as the
-# antenna repair, repair_design stopped with EST-0104 (inconsistent parasitics state).
+# The repair reads this database in a session of its own (flow/global_route_repair.tcl)
 puts $report "global route overflow after antennas, in the stored map: [stored_overflow] (cells with tracks, cells with none)"
 close $report
 write_db $build_dir/5_1_global_route.odb

@@ -8,6 +8,14 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
+# SRAM PIN ACCESS
+# In a test block of one R270 and one R90 macro, this grid and the rotated via3 took the
+# router's markers at the macro edges from 261 to 28 after five passes; either alone left
+# 245 and 261. The default via applies to every via3 of the design.
+source flow/macro_tracks.tcl
+puts $report "macro edges given their own met4 tracks: [macro_edge_tracks $block]"
+detailed_route_set_default_via M3M4_PR_R
+
 # DETAILED ROUTE
 # The passes end at the router's iteration 5: in run route-3 the count stood at 3,962
 # there (43 minutes with pin access, 12 threads) and fell only to 3,632 over the next five
