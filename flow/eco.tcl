@@ -79,6 +79,7 @@ set upsize {
   sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
 set scenes [list [sta::find_scene ss]]
+sta::worst_slack -max
 set slow_drivers {}
 set slow_pins 0
 foreach inst [$block getInsts] {
