@@ -180,3 +180,43 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 3,962 (router)
      - 0.98
      - route-2.rst
+   * - gr5
+     - global route, antennas, repair on placement parasitics (scratch)
+     - -1.357
+     - -199.6
+     - -0.367
+     - 
+     - 21
+     - 
+     - 
+     - route-4.rst
+   * - route-4
+     - global route, antennas, repair, full route again, antennas, hold repair (commit ``a718735``)
+     - -0.885
+     - -4.6
+     - -0.013
+     - 
+     - 20
+     - 
+     - 
+     - route-4.rst
+   * - route-4 (routed)
+     - detailed route to iteration 5 (commit ``a718735``); full sign-off run of the filled block, SIGNOFF FAIL
+     - -1.045
+     - -11.9
+     - -0.047 (at tt)
+     - 
+     - 20
+     - 207 (router), 5 (DRC)
+     - 0.99
+     - route-4.rst
+   * - route-4 (ECO)
+     - ECO, finish and GDS (commit ``56578d2``); partial sign-off run
+     - -0.117
+     - -0.12
+     - met
+     - 
+     - 
+     - 406 (router)
+     - 1.00
+     - route-4.rst

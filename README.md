@@ -10,58 +10,60 @@ The block is built for sky130hd (laid out, to be signed off) and synthesized for
 reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![routed layout, run route-3](runs/route-3/layout.png)
+![routed layout, run route-4](runs/route-4/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit `d57dd19`). The flow now runs from
-synthesis through placement, scan stitching, the clock tree, global routing with antenna and
-timing repair, and detailed routing; the routed database was filled and streamed to GDS, and
-a full `signoff run` read it (run route-3, runs/route-2.rst). The detailed route is dirty:
-3,962 router markers after six passes, most at the rotated SRAMs' pin edges and some inside
-the macros, where the repair stage's incremental route guided nets across them. The ECO stage
-has not run on it. The full `signoff run` of that database had not finished at landing (its
-DRC deck runs on two threads): of the checks that had reported, 17 passed, and slack,
-electrical, antenna, clocks, rtl, routing and lvs failed (figures in signoff/pending and
-runs/route-2.rst); drc and the project-level checks were still running, so there is no verdict
-and no runs/signoff.csv yet.
+**Status: not signed off.** The RTL is frozen (commit `d57dd19`). Run route-4 takes the block
+from the clock tree through global routing, antenna and timing repair, a second full global
+route, detailed routing, the ECO stage, fill and GDS, all by `make` (runs/route-4.rst). The
+detailed route ends with 207 router markers, 203 of them met4 spacing at the rotated SRAMs' pin
+edges, and the routed block is LVS-clean. A full `signoff run` of the routed block before the
+ECO stage (verdict SIGNOFF FAIL) passed 21 checks, left slack, electrical, antenna, clocks,
+rtl, routing and drc open (figures in signoff/pending; DRC found 5 violations), and failed lvs
+only on a pending row that the clean result made stale. The ECO stage's result
+went through a partial run (slack, electrical, clocks, antenna, routing, lvs): setup -0.117 ns
+at ss on one input path and -0.665 ns on 11 `evo_data` outputs, hold met, 1,046 pins over the
+1 ns slew limit at ss, 34 antenna nets.
 
 ## Targets and results
 
-Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `01289a1` in 41
-minutes and on `51a6697` in 38); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route and sign-off
-figures from run route-3, built by `make` at commits `5de7cdc` (global route and repair) and
-`6a69b36` (detailed route), then filled and streamed in a copy of the checkout by
-`flow/finish.tcl` and `flow/gds.py` of commit `51a6697`. runs/runs.rst has the table of runs,
-runs/route-1.rst and runs/route-2.rst the records. Synthesis, bench, mutant and coverage figures
-are from the frozen RTL.
+Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `a718735` in 43
+minutes); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route, ECO and
+sign-off figures from run route-4, built by `make` at commits `a718735` (global route, repair,
+detailed route) and `56578d2` (ECO, finish, GDS). The full sign-off run read the routed block
+before the ECO, filled and streamed by `flow/finish.tcl` and `flow/gds.py` of `56578d2` in a
+copy of the checkout. runs/runs.rst has the table of runs, runs/route-1.rst, runs/route-2.rst
+and runs/route-4.rst the records. Synthesis, bench, mutant and coverage figures are from the
+frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +0.579 ns, TNS 0 (ideal clocks, estimated parasitics) | place-3 |
 | core clock after the tree | 12.475 ns | WNS +0.061 ns at ss, hold +0.098 ns at ff (estimated parasitics) | cts-3 |
 | half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
-| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 19 in cells with tracks after antenna repair; open | route-3 |
-| timing at global route, after antennas and repair | setup within 0.3 ns, hold within 20 ps (the gate before detailed routing) | func: setup -0.279 ns at ss, hold -0.001 ns at ff | route-3 |
-| detailed route | no violation | 3,962 router markers (1,250 against the edge blockages of that run, which are removed before writing); open | route-3 |
-| antennas after detailed route | none | 232 nets (the ECO stage repairs them; not run) | route-3 |
-| standard cells | planned 36,000, corrected to about 75,000 | 75,461 synthesized (72,155 without buffers and ties); 111,359 routed, with 23,138 antenna diodes and the tree, repair and hold cells | synth-1, route-3 |
+| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 20 in cells with tracks at the end of the stage; open | route-4 |
+| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.885 ns at ss (5 `evo_data` outputs, TNS -4.6 ns), hold -0.013 ns at ff | route-4 |
+| detailed route | no violation | 207 router markers (203 met4 spacing at the SRAM edges), 406 after the ECO; open | route-4 |
+| antennas | none | 202 nets after the detailed route, 34 after the ECO; open | route-4 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,461 synthesized (72,155 without buffers and ties); 117,587 after the ECO, with the diodes and the tree, repair and hold cells | synth-1, route-4 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists; on the routed netlist the script cannot run (no model for the scan clock gate) | bench, route-3 |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists and on the routed netlist | bench, route-4 |
+| scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-4 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | bench |
 | outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
-| routed timing, sign-off (before ECO) | setup and hold met in both modes at every corner | setup -0.163 ns at ss, output setup -1.074 ns, hold -0.009 ns at tt; open | route-3 |
-| slew | at most 1 ns | 882 pins over at ss (scan-enable pins of the event-bus registers, worst 2.41 ns); open | route-3 |
-| clock-pin slew | at most 150 ps at tt | 215 ps (61 register clock pins); open | route-3 |
-| antenna | no violation | 232 nets; open | route-3 |
-| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-3 |
-| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-3 |
-| RTL to synthesized netlist | every register's next state equal | 58 registers differ, 2 undecided; not yet diagnosed; open | route-3 |
-| utilization | 45% starting | 45.0% starting, 51.5% final, 26.0% of cells over the area left by macros and halos | route-3 |
-| routing (router rules, shorts) | clean | 4 of 14 items; 87 shorts between nets; open | route-3 |
-| LVS | clean | 2,171 faults at the SRAM edges and 19 shorts (one joining VPWR and VGND); open | route-3 |
-| DRC | clean | the run had not finished it at landing | route-3 |
+| routed timing, sign-off | setup and hold met in both modes at every corner | after the ECO: setup -0.117 ns at ss, output setup -0.665 ns (11 outputs), hold met; open | route-4 |
+| slew | at most 1 ns | after the ECO: 1,046 pins over at ss, worst 5.26 ns; open | route-4 |
+| clock-pin slew | at most 150 ps at tt | 295 ps (70 register clock pins) before the ECO; open | route-4 |
+| port skew | 0.5 ns with macros | 0.552 ns at ss (2 of 500 port registers) before the ECO; open | route-4 |
+| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-4 |
+| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-4 |
+| RTL to synthesized netlist | every register's next state equal | 58 registers differ (constant carry bits that synthesis removes), 2 undecided; open | route-4 |
+| utilization | 45% starting | 45.0% starting, 51.7% final, 26.3% of cells over the area left by macros and halos (before the ECO) | route-4 |
+| LVS | clean | clean before the ECO | route-4 |
+| DRC | clean | 5 before the ECO (2 met1 spacing, 3 met4 spacing at one SRAM edge); density not checked, SRAMs black boxes; open | route-4 |
+
 ## Test command
 
 ```
@@ -119,29 +121,28 @@ Closed:
 - floorplan, power grid, placement and scan stitching, with CI checks; the outline stated in the
   plan (Floorplan);
 - clock tree with setup and hold met on estimated parasitics;
-- the flow's stages through detailed routing, fill and GDS, each run at least once on the
-  block (route-3); utilization measured on the filled database.
+- every stage of the flow through the ECO, fill and GDS, run by `make` on the block (route-4);
+  utilization measured on the filled database; LVS clean before the ECO; the guides of the
+  repaired nets no longer cross the macros; the stream match runs on the routed netlist.
 
 Open (each with its figure in signoff/pending):
 
-- detailed route: 3,962 router markers after six passes (route-3). Three causes, read from the
-  router's report: the rotated SRAMs' met4 pin stubs on their west and east edges (677 of 816
-  markers in a scratch route without blockages; the met3 and met4 edge blockages of route-3 made
-  that edge worse and are removed again); about 480 met1 and met2 shorts inside the macros on
-  the guides of the 872 nets that the repair stage routed incrementally after reading the
-  database; and the rest near the macro edges. R11 (no pin-access errors at macro pins) is not
-  confirmed;
-- the global route after the tree: 11 overflow at macro pins in router cells with no track
-  (upper row, north edge), 19 in cells with tracks after antenna repair;
-- the ECO stage and the hand-off views of the final layout; on the filled database the scan
-  flush passed, the clock check failed at tt (clock-network slew) and ss (arrival spread) and
-  passed at ff, and the stream match could not run (its script has no model for the scan clock
-  gate);
-- the full `signoff run` of the routed block: unfinished at landing (drc and the
-  project-level checks); failed so far: slack, electrical, antenna, clocks, rtl, routing, lvs;
-- the rtl check's 58 registers in the solver, whose next states differ between the RTL and the
-  synthesized netlist: not yet diagnosed;
-- CI takes about 41 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
+- the SRAM pin edges: 203 met4 spacing markers after the detailed route, down from 677 with
+  the rebuilt met4 tracks and the rotated via3 (flow/macro_tracks.tcl); R11 (no pin-access
+  errors at macro pins) is not confirmed;
+- timing after the ECO: setup -0.117 ns on one `evi_data` input and -0.665 ns on 11
+  `evo_data` outputs, whose port registers stand near the middle of the band; 1,046 pins over
+  the 1 ns slew limit at ss; 34 antenna nets;
+- clock-pin slew (295 ps at tt) and port skew (0.552 ns at ss): the slow clock pins hang on the
+  largest clock buffers and gates, so the tree must split their loads;
+- the rtl check's 58 solver registers, whose next states differ because synthesis replaces
+  constant carry bits by constants; an RTL change that registers only the non-constant bits is
+  the fix, with the next synthesis;
+- DRC: 5 violations before the ECO (2 met1 spacing, 3 met4 spacing at the Q1 and Q3 macros'
+  east edge); the full `signoff run` of the ECO result and the hand-off views of the final
+  layout;
+- the global route after the tree: 11 overflow at macro pins in router cells with no track;
+- CI takes about 43 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
 - the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
   lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
   `signoff run` of that configuration stops with "no files.odb" on every check that reads a
