@@ -191,7 +191,10 @@ stage, filled and streamed in a copy of the checkout at commit ``56578d2`` by
 lock beside it. Its verdict is SIGNOFF FAIL: 21 checks passed; lvs failed only on the pending
 row of route-3, which its clean result left with nothing to cover; rtl, routing, antenna, drc,
 slack, clocks and electrical are open. Its log is ``route-4/signoff_log.txt`` and its figures
-are in ``signoff.csv``.
+are in ``signoff.csv``. The partial run of the ECO result (``--only
+slack,electrical,clocks,antenna,routing,lvs``, main's build at commit ``56578d2``) is
+``route-4/signoff_eco_log.txt``; it read the pending list as it stood before this record, so
+its lvs item fails on the same stale row.
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +218,15 @@ are in ``signoff.csv``.
    * - clocks
      - clock-pin slew 215 ps at tt
      - clock-pin slew 295 ps at tt (70 pins), port skew 0.552 ns at ss
-     - ECO_CLOCKS
+     - clock-pin slew 296 ps at tt (62 pins), port skew 0.561 ns at ss
    * - routing
      - 4 of 14 items, 87 shorts between nets
      - 5 of 8 items: 203 met4 markers at the SRAM edges, 4 met1
-     - ECO_ROUTING
+     - 5 of 7 items: 199 met4 spacing and 5 met4 shorts at the SRAM edges
    * - lvs
      - 2,171 faults, 19 shorts
      - clean
-     - ECO_LVS
+     - clean
    * - drc
      - not reported
      - 5 (m1.2 twice, m4.2 three times), density not checked

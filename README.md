@@ -55,13 +55,13 @@ frozen RTL.
 | outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
 | routed timing, sign-off | setup and hold met in both modes at every corner | after the ECO: setup -0.117 ns at ss, output setup -0.665 ns (11 outputs), hold met; open | route-4 |
 | slew | at most 1 ns | after the ECO: 1,046 pins over at ss, worst 5.26 ns; open | route-4 |
-| clock-pin slew | at most 150 ps at tt | 295 ps (70 register clock pins) before the ECO; open | route-4 |
-| port skew | 0.5 ns with macros | 0.552 ns at ss (2 of 500 port registers) before the ECO; open | route-4 |
+| clock-pin slew | at most 150 ps at tt | 296 ps (62 register clock pins) after the ECO; open | route-4 |
+| port skew | 0.5 ns with macros | 0.561 ns at ss (2 of 500 port registers) after the ECO; open | route-4 |
 | IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-4 |
 | equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-4 |
 | RTL to synthesized netlist | every register's next state equal | 58 registers differ (constant carry bits that synthesis removes), 2 undecided; open | route-4 |
 | utilization | 45% starting | 45.0% starting, 51.7% final, 26.3% of cells over the area left by macros and halos (before the ECO) | route-4 |
-| LVS | clean | clean before the ECO | route-4 |
+| LVS | clean | clean before and after the ECO | route-4 |
 | DRC | clean | 5 before the ECO (2 met1 spacing, 3 met4 spacing at one SRAM edge); density not checked, SRAMs black boxes; open | route-4 |
 
 ## Test command
@@ -122,7 +122,7 @@ Closed:
   plan (Floorplan);
 - clock tree with setup and hold met on estimated parasitics;
 - every stage of the flow through the ECO, fill and GDS, run by `make` on the block (route-4);
-  utilization measured on the filled database; LVS clean before the ECO; the guides of the
+  utilization measured on the filled database; LVS clean before and after the ECO; the guides of the
   repaired nets no longer cross the macros; the stream match runs on the routed netlist.
 
 Open (each with its figure in signoff/pending):
@@ -133,7 +133,7 @@ Open (each with its figure in signoff/pending):
 - timing after the ECO: setup -0.117 ns on one `evi_data` input and -0.665 ns on 11
   `evo_data` outputs, whose port registers stand near the middle of the band; 1,046 pins over
   the 1 ns slew limit at ss; 34 antenna nets;
-- clock-pin slew (295 ps at tt) and port skew (0.552 ns at ss): the slow clock pins hang on the
+- clock-pin slew (296 ps at tt) and port skew (0.561 ns at ss): the slow clock pins hang on the
   largest clock buffers and gates, so the tree must split their loads;
 - the rtl check's 58 solver registers, whose next states differ because synthesis replaces
   constant carry bits by constants; an RTL change that registers only the non-constant bits is
