@@ -19,7 +19,7 @@ grt::set_allow_congestion 1
 # REPAIR
 # The routes come from the database, and the router's map holds none of them. Each
 # repeater that repair_design inserts with global-route parasitics starts an incremental
-# route, which with long nets split at 1,000 um took over 90 minutes (route-4), so slew,
+# route, and with long nets split at 1,000 um one pass ran over an hour (route-4), so slew,
 # capacitance and wire length are repaired on placement parasitics and the new nets routed
 # once. Setup and hold are then repaired with global-route parasitics: repaired on placement
 # parasitics, the block read setup -1.36 ns and hold -0.37 ns on the global routes
@@ -87,7 +87,7 @@ write_db $build_dir/5_global_route.odb
 # local overflow; usage is 32 %), and with timing that the ECO stage can close on extracted
 # parasitics: setup within 1 ns and 10 ns of TNS at ss, hold within 0.1 ns. Route-2 was
 # rejected at -0.654 ns over hundreds of endpoints; after the full route here, route-4
-# missed setup by 0.885 ns on 5 evo_data outputs only (TNS -4.6 ns). Overflow at macro pins
+# missed setup by 0.885 ns on 12 endpoints only (TNS -4.6 ns). Overflow at macro pins
 # in cells with no track is reported and listed as open, since no route can clear it. The
 # database is written first, so that the figures can be read from it either way.
 lassign [dict get $func ss] setup_ss hold_ss

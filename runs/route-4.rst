@@ -28,7 +28,10 @@ Repair: three attempts
    precedes every repair after an antenna pass. With that, ``repair_design -max_wire_length
    1000 -slew_margin 30`` ran, but each repeater it inserted started an incremental route of
    the whole map (``GlobalRouter::updateDirtyRoutes`` from ``resizeToTargetSlew``, read from
-   the stack), and the first pass had not ended after 90 minutes. Stopped.
+   the stack), and the first pass had not ended after 67 minutes. Stopped. A second try in a
+   session that read the routes from the database, whose map holds no net, was as slow (13
+   minutes without the first pass ending), so the cost lies in one incremental route for
+   each repeater, not in a full map.
 2. Repair on placement parasitics, the changed nets routed once at the end (scratch ``gr5``):
    375 buffers, 586 resized, 8 setup and 28 hold endpoints repaired in minutes. On the global
    routes the block then read func setup -1.357 ns at ss (TNS -199.6 ns, mostly
@@ -70,7 +73,9 @@ Repair: three attempts
      - -0.013
      - 20
 
-The five failing endpoints are ``evo_data`` outputs. The worst, ``evo_data[126]``, leaves
+Twelve endpoints fail: five ``evo_data`` outputs, three ``evi_data`` inputs into
+``u_event_bus.stage1_q``, three ``aged_q`` registers of station 0's pairing table and one clock
+gate (counted afterwards on the stage's database). The worst, ``evo_data[126]``, leaves
 ``u_event_bus.bus_out[126]_reg`` at 6.14 ns of clock latency and crosses a chain of nine buffers
 to the east edge, against an output delay of 5.6 ns. The gate before the detailed route read
 setup within 0.3 ns and rejected the database; it now reads setup within 1 ns and 10 ns of TNS,
@@ -107,8 +112,9 @@ The via ``M3M4_PR`` has its 0.38 um met3 pad across the stub, so no position on 
 router also takes access points half-way between tracks, which is why the tracks on both sides
 of each edge are removed. What remains is met4 spacing of 0.04 um where the router changes met3
 track by running met4 down the new track past the notch in the obstruction. The test block
-has little other met3 and met4 traffic, so the full design may differ. ``flow/macro_tracks.tcl``
-does this in the routing and ECO stages.
+has little other met3 and met4 traffic, so the full design may differ. A second test block,
+with the macros at the queue columns' offsets from the tracks, went from 207 to 61 markers
+after five passes. ``flow/macro_tracks.tcl`` does this in the routing and ECO stages.
 
 Detailed route
 --------------

@@ -41,7 +41,7 @@ frozen RTL.
 | core clock after the tree | 12.475 ns | WNS +0.061 ns at ss, hold +0.098 ns at ff (estimated parasitics) | cts-3 |
 | half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
 | global route after the tree | no overflow | 11 at macro pins in router cells with no track; 20 in cells with tracks at the end of the stage; open | route-4 |
-| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.885 ns at ss (5 `evo_data` outputs, TNS -4.6 ns), hold -0.013 ns at ff | route-4 |
+| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.885 ns at ss (12 endpoints, TNS -4.6 ns), hold -0.013 ns at ff | route-4 |
 | detailed route | no violation | 207 router markers (203 met4 spacing at the SRAM edges), 406 after the ECO; open | route-4 |
 | antennas | none | 202 nets after the detailed route, 34 after the ECO; open | route-4 |
 | standard cells | planned 36,000, corrected to about 75,000 | 75,461 synthesized (72,155 without buffers and ties); 117,587 after the ECO, with the diodes and the tree, repair and hold cells | synth-1, route-4 |
