@@ -137,7 +137,7 @@ antenna rule after the route; the ECO stage repairs them.
    * - dr-2 (scratch, no edge blockages)
      - 816
      - 677 naming a macro
-     - a few
+     - 0
    * - route-3 (met3 and met4 edge blockages, read-back repair)
      - 3,962
      - 1,250 against the blockages, 1,413 more at the edges
@@ -167,7 +167,7 @@ ECO stage
      - +0.050 ns
    * - max slew and capacitance violations (flow's count)
      - 2,509 and 30
-     - 
+     - not counted by the stage; 1,046 and 10 pins in the partial sign-off run
    * - antenna nets
      - 217
      - 34 after one repair round (1,253 diodes)
