@@ -27,7 +27,7 @@ at ss on one input path and -0.665 ns on 11 `evo_data` outputs, hold met, 1,046 
 ## Targets and results
 
 Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `a718735` in 43
-minutes); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route, ECO and
+minutes and on `5962dc9` in 36); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route, ECO and
 sign-off figures from run route-4, built by `make` at commits `a718735` (global route, repair,
 detailed route) and `56578d2` (ECO, finish, GDS). The full sign-off run read the routed block
 before the ECO, filled and streamed by `flow/finish.tcl` and `flow/gds.py` of `56578d2` in a
@@ -142,7 +142,7 @@ Open (each with its figure in signoff/pending):
   east edge); the full `signoff run` of the ECO result and the hand-off views of the final
   layout;
 - the global route after the tree: 11 overflow at macro pins in router cells with no track;
-- CI takes about 43 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
+- CI takes 36 to 43 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
 - the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
   lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
   `signoff run` of that configuration stops with "no files.odb" on every check that reads a
