@@ -81,6 +81,98 @@ module tof_solver
   localparam int SQUARE_ROWS     = SQUARE_PARTIALS + 1;
   localparam int SQUARE_LEVELS   = tree_levels(SQUARE_ROWS);
 
+  // CONSTANT CARRY BITS
+  // A few bits of each tree's last carry word are the same for every input: the partial
+  // rows' constant bits carry them through the adders. Synthesis turns a register whose
+  // next state is constant into that constant, so the carry registers hold only the
+  // other bits, and the RTL and the netlist have the same registers.
+  // Returns {known, value}, bit by bit, for the carry word that leaves the mixed tree
+  // (35 bits) or the square tree (34 bits, bit 34 known as 0).
+  function automatic logic [69:0] carry_constants(bit square_tree);
+    logic [34:0] known [SQUARE_ROWS + MIXED_ROWS];
+    logic [34:0] value [SQUARE_ROWS + MIXED_ROWS];
+    logic [34:0] next_known [SQUARE_ROWS + MIXED_ROWS];
+    logic [34:0] next_value [SQUARE_ROWS + MIXED_ROWS];
+    logic [34:0] row_known;
+    logic [34:0] row_value;
+    logic [34:0] sum_known;
+    logic [34:0] sum_value;
+    logic [34:0] carry_known;
+    logic [34:0] carry_value;
+    int width;
+    int rows;
+    int levels;
+    int previous;
+    int groups;
+    int ones;
+    int zeros;
+    width  = square_tree ? 34 : 35;
+    rows   = square_tree ? SQUARE_ROWS : MIXED_ROWS;
+    levels = square_tree ? SQUARE_LEVELS : MIXED_LEVELS;
+    // partial rows: the inverted products are 1 outside their bits; the last row is their count
+    for (int r = 0; r < rows - 1; r++) begin
+      for (int c = 0; c < 35; c++) begin
+        if (c >= width) begin
+          row_known[c] = 1'b1;
+          row_value[c] = 1'b0;
+        end else begin
+          row_known[c] = square_tree ? (square_pick(18, c, r) < 0) : (c < r || c > r + 17);
+          row_value[c] = 1'b1;
+        end
+      end
+      known[r] = row_known;
+      value[r] = row_value;
+    end
+    known[rows-1] = '1;
+    value[rows-1] = 35'(rows - 1);
+    // each level's full adders: a sum bit is known when its three inputs are, a carry bit
+    // when two of them are known and equal
+    for (int level = 1; level <= levels; level++) begin
+      previous = rows_after(rows, level - 1);
+      groups   = previous / 3;
+      for (int g = 0; g < groups; g++) begin
+        sum_known   = known[3*g] & known[3*g+1] & known[3*g+2];
+        sum_value   = value[3*g] ^ value[3*g+1] ^ value[3*g+2];
+        carry_known = '1;
+        carry_value = '0;
+        for (int c = 0; c + 1 < width; c++) begin
+          ones  = 0;
+          zeros = 0;
+          for (int k = 0; k < 3; k++) begin
+            row_known = known[3*g+k];
+            row_value = value[3*g+k];
+            if (row_known[c]) begin
+              if (row_value[c]) ones++;
+              else zeros++;
+            end
+          end
+          carry_known[c+1] = (ones >= 2) || (zeros >= 2);
+          carry_value[c+1] = ones >= 2;
+        end
+        next_known[2*g]   = sum_known;
+        next_value[2*g]   = sum_value;
+        next_known[2*g+1] = carry_known;
+        next_value[2*g+1] = carry_value;
+      end
+      for (int r = 3 * groups; r < previous; r++) begin
+        next_known[r-groups] = known[r];
+        next_value[r-groups] = value[r];
+      end
+      for (int r = 0; r < rows_after(rows, level); r++) begin
+        known[r] = next_known[r];
+        value[r] = next_value[r];
+      end
+    end
+    return {known[1], value[1] & known[1]};
+  endfunction
+
+  localparam logic [69:0] LT_CARRY_CONSTANTS = carry_constants(1'b0);
+  localparam logic [69:0] LL_CARRY_CONSTANTS = carry_constants(1'b1);
+  localparam logic [34:0] LT_CARRY_KNOWN     = LT_CARRY_CONSTANTS[69:35];
+  localparam logic [34:0] LT_CARRY_VALUE     = LT_CARRY_CONSTANTS[34:0];
+  localparam logic [33:0] LL_CARRY_KNOWN     = LL_CARRY_CONSTANTS[68:35];
+  localparam logic [33:0] LL_CARRY_VALUE     = LL_CARRY_CONSTANTS[33:0];
+
   // TRACK REGISTER
   logic        track_clk;
   logic        track_valid;
@@ -216,9 +308,28 @@ module tof_solver
     product_lt     <= count_lt;
     product_ll     <= count_ll;
     minus_lt_sum   <= mixed[MIXED_LEVELS].word[0];
-    minus_lt_carry <= mixed[MIXED_LEVELS].word[1];
     minus_ll_sum   <= square[SQUARE_LEVELS].word[0];
-    minus_ll_carry <= square[SQUARE_LEVELS].word[1];
+  end
+
+  // carry registers for the bits that are not constant (CONSTANT CARRY BITS)
+  for (genvar c = 0; c < 35; c++) begin : lt_carry
+    if (LT_CARRY_KNOWN[c]) begin : fixed
+      assign minus_lt_carry[c] = LT_CARRY_VALUE[c];
+    end else begin : stored
+      always_ff @(posedge product_clk) begin
+        minus_lt_carry[c] <= mixed[MIXED_LEVELS].word[1][c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 34; c++) begin : ll_carry
+    if (LL_CARRY_KNOWN[c]) begin : fixed
+      assign minus_ll_carry[c] = LL_CARRY_VALUE[c];
+    end else begin : stored
+      always_ff @(posedge product_clk) begin
+        minus_ll_carry[c] <= square[SQUARE_LEVELS].word[1][c];
+      end
+    end
   end
 
   // DIFFERENCES
