@@ -144,7 +144,7 @@ proc build_trunk {port target_x target_y} {
       set y $target_y
     }
     set buffer [odb::dbInst_create $block $master ${port}_trunk_$stage]
-    set output [odb::dbNet_create $block ${port}_trunk_$stage]
+    set output [odb::dbNet_create $block ${port}_trunk_net_$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -193,6 +193,99 @@ clock_tree_synthesis \
 set_max_fanout 100000 [current_design]
 report_cts -out_file $report_dir/cts_tree.rpt
 detailed_placement
+
+# LEAF SPLIT
+# The gated subtree of each pairing entry reaches registers spread over some 400 um, and the
+# tree builder ends it in four leaf buffers of 7 to 16 registers each, whose nets span up
+# to 570 um (half perimeter of their pins). After the route of run route-4 such nets were up
+# to 1,200 um long for 330 um, their pins reached 0.47 ns of slew at ss, and 89 of the 92
+# drivers of clock pins above 0.20 ns were these leaves. A leaf buffer whose registers span
+# more than 120 um is therefore cloned, each copy on the same input net and at the centre
+# of its share of the registers, which are halved along the longer side until each share
+# spans 120 um or less. Copies stand at the same depth as the buffer, which keeps the
+# balance of the tree.
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $xs $ys]
+}
+proc split_shares {iterms limit} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [pin_span $iterms] dx dy
+  if {$dx + $dy <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {$axis == 1 ? $x : $y}]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_shares $first $limit] [split_shares $second $limit]]
+}
+set span_limit [expr {120 * [$block getDbUnitsPerMicron]}]
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != [llength [$net getITerms]] - 1} {
+    continue
+  }
+  set shares [split_shares $sinks $span_limit]
+  if {[llength $shares] < 2} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
+  set index 0
+  foreach share $shares {
+    lassign [pin_span $share] dx dy xs ys
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      $leaf setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split_$index]
+      set output [odb::dbNet_create $block [$net getName]_split_$index]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      foreach iterm $share {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr leaf_copies
+    }
+    incr index
+  }
+  incr split_leaves
+}
+detailed_placement
+puts $report "leaf buffers whose registers span more than 120 um, cloned: $split_leaves, copies: $leaf_copies"
 
 # SINK SLEW
 # The tree builder hangs a few registers straight on branch nets of up to 700 um, whose far

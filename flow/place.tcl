@@ -150,6 +150,46 @@ foreach stage {1 2} {
   }
 }
 
+# The placer's own repair buffered the bus nets for the registers' first places, which lay
+# anywhere from x 70 to 3150 um in run route-4, and the buffers stayed there when the
+# registers moved: evo_data[127] ran from stage 2 at x 2165 um west to x 110 um and back
+# east to its pin, 7.1 ns at ss. The buffers between the ports' own buffers and the two
+# stages therefore go, and repair_design below buffers the nets for the registers' new
+# places.
+proc bus_buffers {net} {
+  set found {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL" ||
+        [regexp {^(input|output)\d+$} [$driver getName]] ||
+        ![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+      return $found
+    }
+    lappend found [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set bus_chain {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^evo_(data|side)\[} [$bterm getName]]} {
+    set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+    lappend bus_chain {*}[bus_buffers [[$port_buffer findITerm A] getNet]]
+  }
+}
+foreach flop [concat $stage1 $stage2] {
+  lappend bus_chain {*}[bus_buffers [[$flop findITerm D] getNet]]
+}
+set bus_chain [lsort -unique $bus_chain]
+if {$bus_chain ne {}} {
+  remove_buffers {*}$bus_chain
+}
+puts $report "  placer buffers removed from the bus nets: [llength $bus_chain]"
+
 # SRAM READ REGISTERS
 # Each SRAM output feeds a register and no logic, and the read after the falling edge must
 # keep 2.0 ns of setup slack at the slow corner. The placer stops at any positive slack and
