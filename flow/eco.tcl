@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set stage_input build/puffin_tof/6_route.odb
 source flow/common.tcl
 source flow/reports.tcl
+source flow/drive_sizing.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/eco.rpt w]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -115,6 +116,17 @@ foreach driver [dict keys $slow_drivers] {
   }
 }
 puts $report "clock pins above 0.20 ns at ss: $slow_pins, on [dict size $slow_drivers] drivers, of which $resized were given a larger drive"
+
+# DRIVE SIZING
+# With extracted parasitics, repair_design times each net that it changes with no wire
+# (EST-0027): in route-4 it took its 299 slew violations for repaired, and sign-off still
+# found 1,046 pins above 1 ns at ss. Drivers of pins above 0.9 ns first get larger drives
+# of their own families, which keeps the extracted parasitics of their nets
+# (flow/drive_sizing.tcl).
+set sized [upsize_slow_drivers 0.9 3 $report_dir/eco_slew.rpt]
+# the sign-off SDCs' limit again, without reading the parasitics anew
+set_max_transition 1.0 [current_design]
+puts $report "drivers given a larger drive for slew above 0.9 ns at ss: $sized"
 
 # REPAIR
 # Setup, slew and capacitance are repaired in functional operation, hold in both modes

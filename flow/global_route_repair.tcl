@@ -3,6 +3,7 @@ set stage_input build/puffin_tof/5_1_global_route.odb
 source flow/common.tcl
 source flow/reports.tcl
 source flow/grt_procs.tcl
+source flow/drive_sizing.tcl
 set block [ord::get_db_block]
 set report [open $report_dir/global_route_repair.rpt w]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -71,6 +72,26 @@ lassign [stored_overflow] open_overflow closed_overflow
 puts $report "global route overflow after the hold repair, in the stored map: $open_overflow in cells with tracks, $closed_overflow in cells with none"
 estimate_parasitics -global_routing
 puts $report "\nGLOBAL ROUTE, AFTER THE HOLD REPAIR"
+report_corners $report flow
+
+# DRIVE SIZING AFTER THE ROUTE
+# The slew repair above precedes the full route and its diodes: route-4 left 1,842 pins
+# above 1 ns at ss on these routes and 2,513 after the detailed route. Drivers of pins
+# above 0.8 ns get the next larger drive, up to three rounds (flow/drive_sizing.tcl);
+# tried on the route-4 database, this left 493 pins in 84 s.
+global_route -start_incremental
+set sized [upsize_slow_drivers 0.8 3 $report_dir/global_route_repair_slew.rpt]
+read_sdc constraints/puffin_tof_flow.sdc
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+lassign [stored_overflow] open_overflow closed_overflow
+puts $report "\ndrivers given a larger drive for slew above 0.8 ns at ss: $sized"
+puts $report "global route overflow after the drive sizing, in the stored map: $open_overflow in cells with tracks, $closed_overflow in cells with none"
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+puts $report "slew violations after the drive sizing (flow SDC): [sta::max_slew_violation_count]"
+puts $report "\nGLOBAL ROUTE, AFTER THE DRIVE SIZING"
 report_corners $report flow
 
 # Timing in the sign-off modes, where scan_en and test_mode are held

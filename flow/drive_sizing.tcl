@@ -1,0 +1,91 @@
+# DRIVE SIZING
+# repair_design evaluates each change with new parasitics for the nets it touched: with
+# global-route parasitics that is an incremental route for each change (one pass over the
+# block ran for more than an hour in run route-4), and after the detailed route, with
+# extracted parasitics, the ECO stage's repair used no wire at all for the changed nets
+# (EST-0027), took 299 slew violations for repaired and left 1,046 pins above 1 ns at ss
+# in sign-off. Here the driver of each net with a pin above the limit is given the next
+# larger drive of its own family instead, which changes no net or route, so that the
+# current parasitics stay valid. A few rounds are run, since a larger driver loads its own
+# input net more. Nets whose wire alone is too slow keep their violation for
+# repair_design.
+#
+# upsize_slow_drivers LIMIT_NS ROUNDS REPORT_FILE
+#   Runs STA with the current parasitics and the current mode's SDC; returns the number
+#   of cells resized. The SDC's own slew limit is set again afterwards by the caller
+#   (read_sdc).
+
+proc next_drive {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.*)_(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> candidate_size] &&
+          $candidate_size > $size && ($best eq "" || $candidate_size < $best_size)} {
+        set best $candidate
+        set best_size $candidate_size
+      }
+    }
+  }
+  return $best
+}
+
+proc slow_pin_names {limit file} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $file
+  set names {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+proc upsize_slow_drivers {limit rounds file} {
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach name [slow_pin_names $limit $file] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          continue
+        }
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set drivers $inst 1
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set larger [next_drive $master]
+      if {$larger ne ""} {
+        $inst swapMaster $larger
+        incr changed
+      }
+    }
+    puts "drive sizing round $round: [dict size $drivers] drivers of pins above $limit ns, $changed given a larger drive"
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}
