@@ -55,6 +55,57 @@ proc port_registers {inst port} {
   return [dict keys $registers]
 }
 
+# SRAM INPUT BUFFERS
+# A long net into an SRAM input reaches the pin on met3 or met4, and its whole length then
+# counts against the pin's gate: in route-4, 19 of the 34 nets that broke an antenna rule
+# after the ECO were such nets into din0, addr0 and addr1, up to 40 times the ratio that
+# a pin without a diode may have, and the repair's diodes did not clear them. An input pin
+# whose driver stands more than 60 um away therefore gets a buffer of its own beside the
+# pin, just outside the halo, so that only a short wire reaches the macro.
+set sram_buffers 0
+set halo [expr {10 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
+        ![regexp {^(addr|din|csb|web|wmask)[01]} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= 60 * $dbu} {
+      continue
+    }
+    incr sram_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list [sta::find_pin [pin_name $iterm]]] \
+      -buffer_name sram_input_buffer_$sram_buffers -net_name sram_input_$sram_buffers
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set width [[$buffer getMaster] getWidth]
+    if {$x - [$box xMin] < $halo} {
+      $buffer setLocation [expr {[$box xMin] - $halo - $width - 2 * $dbu}] $y
+    } elseif {[$box xMax] - $x < $halo} {
+      $buffer setLocation [expr {[$box xMax] + $halo + 2 * $dbu}] $y
+    } elseif {$y - [$box yMin] < $halo} {
+      $buffer setLocation $x [expr {[$box yMin] - $halo - 5 * $dbu}]
+    } else {
+      $buffer setLocation $x [expr {[$box yMax] + $halo + 2 * $dbu}]
+    }
+    $buffer setPlacementStatus PLACED
+  }
+}
+detailed_placement
+puts $report "SRAM input pins more than 60 um from their drivers, each given a buffer beside the pin: $sram_buffers"
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
