@@ -423,10 +423,19 @@ the synthesized count lies within its bar.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d57dd19``: ``rtl/`` and ``designs/`` are unchanged from that commit
-on. Coverage (100% of lines, 99.5% of branches) and the mutant scores are measured on it. A later
-change to the RTL needs a reason from a report, a review or a failing test, written in its commit
-message.
+The RTL was frozen at commit ``d57dd19``. Coverage (100% of lines, 99.5% of branches) and the
+mutant scores were measured on it. A later change to the RTL needs a reason from a report, a review
+or a failing test, written in its commit message. One change has been made since:
+
+- ``bc00b48`` (``tof_solver``): the carry registers of the solver's two carry-save trees hold only
+  the bits whose next state is not constant; a constant function finds the others, which the RTL
+  assigns as constants. Reason: the rtl check of the full sign-off run of route-4 found 58
+  registers whose next state differs between the RTL and the netlist, since synthesis replaces
+  registers with a constant next state by that constant and the check keeps the RTL's registers
+  with a free start state. The bench, the four-state check and coverage pass on the changed RTL,
+  and the rtl check passes on its synthesized netlist.
+
+``rtl/`` and ``designs/`` are unchanged from ``bc00b48`` on.
 
 Floorplan
 ---------
@@ -442,11 +451,11 @@ up to an even micron.
    * - item
      - value
    * - synthesized standard cells
-     - 623,599 um2
+     - 623,661 um2
    * - eight macros
      - 2,276,308 um2
    * - core needed at 45%
-     - 6,444,238 um2
+     - 6,444,374 um2
    * - die
      - 3210.00 um east-west x 2140.00 um north-south
    * - die_area_um2
@@ -457,9 +466,9 @@ up to an even micron.
      - 6,444,466 um2 (45.0% starting utilization)
 
 This is the block's outline, stated at RTL freeze. The figures come from the synthesized netlist
-of the frozen RTL (run synth-1; the netlist has not changed since), and ``flow/floorplan.tcl``
-recomputes them from the netlist it is given, so a later netlist would move the outline with its
-cell area.
+of the RTL at ``bc00b48`` (run route-5; synth-1's netlist of ``d57dd19`` had 623,599 um2 and gave
+the same die and core), and ``flow/floorplan.tcl`` recomputes them from the netlist it is given,
+so a later netlist would move the outline with its cell area.
 
 Macros
 ~~~~~~
