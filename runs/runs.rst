@@ -211,12 +211,12 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 0.99
      - route-4.rst
    * - route-4 (ECO)
-     - ECO, finish and GDS (commit ``56578d2``); partial sign-off run
-     - -0.117
-     - -0.12
-     - met
+     - ECO, finish and GDS (commit ``56578d2``); full sign-off run at ``1be8a8b``, SIGNOFF OPEN (22 passed)
+     - -0.665 (output), -0.117 (register)
+     - -3.86
+     - +0.044
      - 
      - 
-     - 406 (router)
+     - 406 (router), 5 (DRC)
      - 1.00
      - route-4.rst
