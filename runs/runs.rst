@@ -220,3 +220,53 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 406 (router), 5 (DRC)
      - 1.00
      - route-4.rst
+   * - route-5 (place)
+     - synthesis of ``bc00b48`` to placement, the event-bus nets buffered again (files of ``e864fd7``)
+     - +1.614
+     - 0
+     - +0.158
+     - 3.37
+     - 
+     - 
+     - 0.79
+     - route-5.rst
+   * - route-5 (tree)
+     - SRAM input buffers, tree with cloned leaves, repair
+     - +0.066
+     - 0
+     - +0.096
+     - 
+     - 
+     - 
+     - 
+     - route-5.rst
+   * - route-5 (global route)
+     - global route, antennas, repair, full route again, antennas, hold repair, drive sizing
+     - -0.059
+     - -0.11
+     - +0.063
+     - 
+     - 13
+     - 
+     - 
+     - route-5.rst
+   * - route-5 (routed)
+     - detailed route to iteration 5, extracted parasitics (flow's own timing)
+     - +0.082
+     - 0
+     - +0.072
+     - 
+     - 
+     - 211 (router)
+     - 
+     - route-5.rst
+   * - route-5 (ECO)
+     - ECO, finish, GDS and the full sign-off run
+     - +0.128
+     - 0
+     - +0.069
+     - 
+     - 
+     - 408 (router), 0 (DRC)
+     - 1.00
+     - route-5.rst

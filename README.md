@@ -10,59 +10,57 @@ The block is built for sky130hd (laid out, to be signed off) and synthesized for
 reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![routed layout, run route-4](runs/route-4/layout.png)
+![routed layout, run route-5](runs/route-5/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit `d57dd19`). Run route-4 takes the block
-from the clock tree through global routing, antenna and timing repair, a second full global
-route, detailed routing, the ECO stage, fill and GDS, all by `make` (runs/route-4.rst). The
-detailed route ends with 207 router markers, 203 of them met4 spacing at the rotated SRAMs' pin
-edges, and the routed block is LVS-clean. A full `signoff run` of the routed block before the
-ECO stage (verdict SIGNOFF FAIL) passed 21 checks, left slack, electrical, antenna, clocks,
-rtl, routing and drc open (figures in signoff/pending; DRC found 5 violations), and failed lvs
-only on a pending row that the clean result made stale. The ECO stage's result
-went through a partial run (slack, electrical, clocks, antenna, routing, lvs): setup -0.117 ns
-at ss on one input path and -0.665 ns on 11 `evo_data` outputs, hold met, 1,046 pins over the
-1 ns slew limit at ss, 34 antenna nets.
+**Status: not signed off.** The RTL was frozen at `d57dd19` and changed once since, at
+`bc00b48`, for the rtl check (doc/plan.rst, RTL freeze). Run route-5 builds the block from
+synthesis to GDS by `make all` from the files of commit `e864fd7` (runs/route-5.rst), and a full
+`signoff run --record` read the result. Its verdict is SIGNOFF FAIL: 23 checks passed, and
+slack and drc failed only on their pending rows, which the clean results left with nothing to
+cover. Setup and hold are met in both modes at every corner (setup +0.128 ns, hold +0.069 ns);
+the DRC deck found no violation (density not checked, SRAMs black boxes); the rtl and LVS checks
+pass. Both rows are removed, and `signoff run --only slack` on the same database then passed
+(45 of 45 items); drc was not run again. Open, each with its figure in signoff/pending: slew
+(121 pins over 1 ns at ss), antennas (12 nets), clock-pin slew (175 ps at tt on 21 pins), port
+skew (0.656 ns at ss), and the router's markers against the SRAMs at their edges.
 
 ## Targets and results
 
-Placement, scan and CI figures come from commit `0cb9cb3` (CI passed again on `a718735` in 43
-minutes and on `5962dc9` in 36); clock-tree figures from cts-3 (`0cb9cb3`); global-route, detailed-route, ECO and
-sign-off figures from run route-4, built by `make` at commits `a718735` (global route, repair,
-detailed route) and `56578d2` (ECO, finish, GDS). The full sign-off run read the routed block
-before the ECO, filled and streamed by `flow/finish.tcl` and `flow/gds.py` of `56578d2` in a
-copy of the checkout. runs/runs.rst has the table of runs, runs/route-1.rst, runs/route-2.rst
-and runs/route-4.rst the records. Synthesis, bench, mutant and coverage figures are from the
-frozen RTL.
+Every figure in this table comes from run route-5 (the files of commit `e864fd7`; the commits
+after it change only records, the README, the specification's text on the RTL freeze and signoff/pending), its stage reports
+(runs/route-5/reports.txt) and its full sign-off run (runs/route-5/signoff_log.txt,
+runs/signoff.csv), unless the run column says otherwise. CI passed on `585d671` (same flow and
+RTL) in 46 minutes, niced beside the run. runs/runs.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +0.579 ns, TNS 0 (ideal clocks, estimated parasitics) | place-3 |
-| core clock after the tree | 12.475 ns | WNS +0.061 ns at ss, hold +0.098 ns at ff (estimated parasitics) | cts-3 |
-| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.354 ns | place-3 |
-| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 20 in cells with tracks at the end of the stage; open | route-4 |
-| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.885 ns at ss (12 endpoints, TNS -4.6 ns), hold -0.013 ns at ff | route-4 |
-| detailed route | no violation | 207 router markers (203 met4 spacing at the SRAM edges), 406 after the ECO; open | route-4 |
-| antennas | none | 202 nets after the detailed route, 34 after the ECO; open | route-4 |
-| standard cells | planned 36,000, corrected to about 75,000 | 75,461 synthesized (72,155 without buffers and ties); 117,587 after the ECO, with the diodes and the tree, repair and hold cells | synth-1, route-4 |
+| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +1.614 ns, TNS 0 (ideal clocks, estimated parasitics) | route-5 |
+| core clock after the tree | 12.475 ns | WNS +0.066 ns at ss, hold +0.096 ns at ff (estimated parasitics) | route-5 |
+| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.367 ns | route-5 |
+| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 13 in cells with tracks at the end of the repair stage; open | route-5 |
+| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.059 ns at ss (TNS -0.11 ns), hold +0.063 ns at ff | route-5 |
+| routed timing before the ECO (extracted) | met | func setup +0.082 ns at ss, hold +0.072 ns at ff (shift +0.035 ns) | route-5 |
+| routed timing, sign-off | setup and hold met in both modes at every corner | met (the slack check's every timing item passes) | route-5 |
+| detailed route | no violation | 211 router markers (208 at the SRAM edges), 408 after the ECO, all at the SRAM edges; open | route-5 |
+| antennas | none | 103 nets after the detailed route, 12 after the ECO; open | route-5 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized; 115,481 after the ECO, with the diodes and the tree, repair and hold cells | route-5 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
-| IHP netlist setup at slow_1p08V_125C | met | WNS +3.348 ns (wire-load model, ideal clocks) | synth-1 |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the synthesized netlists and on the routed netlist | bench, route-4 |
-| scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-4 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | bench |
-| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | place-3 |
-| routed timing, sign-off | setup and hold met in both modes at every corner | after the ECO: setup -0.117 ns at ss, output setup -0.665 ns (11 outputs), hold met; open | route-4 |
-| slew | at most 1 ns | after the ECO: 1,046 pins over at ss, worst 5.26 ns; open | route-4 |
-| clock-pin slew | at most 150 ps at tt | 296 ps (62 register clock pins) after the ECO; open | route-4 |
-| port skew | 0.5 ns with macros | 0.561 ns at ss (2 of 500 port registers) after the ECO; open | route-4 |
-| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-4 |
-| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-4 |
-| RTL to synthesized netlist | every register's next state equal | 58 registers differ (constant carry bits that synthesis removes), 2 undecided; open | route-4 |
-| utilization | 45% starting | 45.0% starting, 51.7% final, 26.3% of cells over the area left by macros and halos (before the ECO) | route-4 |
-| LVS | clean | clean before and after the ECO | route-4 |
-| DRC | clean | 5 before the ECO (2 met1 spacing, 3 met4 spacing at one SRAM edge); density not checked, SRAMs black boxes; open | route-4 |
+| IHP netlist setup at slow_1p08V_125C | met | WNS +3.570 ns (wire-load model, ideal clocks) | route-5 (IHP synthesis of `bc00b48`) |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the routed netlist | route-5 |
+| scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-5 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | route-5 sign-off run |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | route-5 sign-off run |
+| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | route-5 |
+| slew | at most 1 ns | 121 pins over at ss (19 at tt, 13 at ff), worst 4.22 ns behind a buffer that the ECO's repair inserted; open | route-5 |
+| clock-pin slew | at most 150 ps at tt | 175 ps (21 register clock pins); open | route-5 |
+| port skew | 0.5 ns with macros | 0.656 ns at ss (7 of 500 port registers); open | route-5 |
+| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-5 |
+| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-5 |
+| RTL to final netlist | every register's next state equal | passed (2 of 47,800 points rest on random cycles) | route-5 |
+| utilization | 45% starting | 45.0% starting, 51.8% final, 26.4% of cells over the area left by macros and halos | route-5 |
+| LVS | clean | clean | route-5 |
+| DRC | clean | no violation (density not checked, SRAMs black boxes to the deck) | route-5 |
 
 ## Test command
 
@@ -114,35 +112,29 @@ block off.
 
 Closed:
 
-- specification (doc/plan.rst, doc/interface.rst), reference model, RTL (frozen at `d57dd19`),
-  testbench with twelve runs, both figures meeting their goals, mutants and coverage above
-  their bars, coverage in CI;
+- specification (doc/plan.rst, doc/interface.rst), reference model, RTL (frozen at `d57dd19`,
+  changed once at `bc00b48` with its reason), testbench with twelve runs, both figures meeting
+  their goals, mutants and coverage above their bars, coverage in CI;
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup;
 - floorplan, power grid, placement and scan stitching, with CI checks; the outline stated in the
   plan (Floorplan);
-- clock tree with setup and hold met on estimated parasitics;
-- every stage of the flow through the ECO, fill and GDS, run by `make` on the block (route-4);
-  utilization measured on the filled database; LVS clean before and after the ECO; the guides of the
-  repaired nets no longer cross the macros; the stream match runs on the routed netlist.
+- every stage of the flow from synthesis through the ECO, fill and GDS, run by `make` on the
+  block (route-5); routed timing met in both modes at every corner; the rtl, equivalence, gate
+  simulation, crossing, IR-drop and LVS checks pass; utilization measured on the filled database.
 
 Open (each with its figure in signoff/pending):
 
-- the SRAM pin edges: 203 met4 spacing markers after the detailed route, down from 677 with
-  the rebuilt met4 tracks and the rotated via3 (flow/macro_tracks.tcl); R11 (no pin-access
-  errors at macro pins) is not confirmed;
-- timing after the ECO: setup -0.117 ns on one `evi_data` input and -0.665 ns on 11
-  `evo_data` outputs, whose port registers stand near the middle of the band; 1,046 pins over
-  the 1 ns slew limit at ss; 34 antenna nets;
-- clock-pin slew (296 ps at tt) and port skew (0.561 ns at ss): the slow clock pins hang on the
-  largest clock buffers and gates, so the tree must split their loads;
-- the rtl check's 58 solver registers, whose next states differ because synthesis replaces
-  constant carry bits by constants; an RTL change that registers only the non-constant bits is
-  the fix, with the next synthesis;
-- DRC: 5 violations before the ECO (2 met1 spacing, 3 met4 spacing at the Q1 and Q3 macros'
-  east edge); the full `signoff run` of the ECO result and the hand-off views of the final
-  layout;
+- slew: 121 pins over 1 ns at ss. The worst net is behind a clkbuf_1 that the ECO stage's
+  repair_design inserted while it timed the nets it changed with no wire (EST-0027); the ECO
+  should size drivers only;
+- antennas: 12 nets after the ECO's one repair round;
+- clock-pin slew (175 ps at tt on 21 pins) and port skew (0.656 ns at ss on 7 of 500 port
+  registers); the own clock check fails at ss and tt on port registers and three SRAM clock pins;
+- the SRAM pin edges: 199 met4 spacing markers and 2 shorts in the sign-off routing check, 408
+  router markers after the ECO's route; R11 (no pin-access errors at macro pins) is not confirmed;
+  the DRC deck's density rules were not checked;
 - the global route after the tree: 11 overflow at macro pins in router cells with no track;
-- CI takes 36 to 43 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
+- CI takes 36 to 46 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
 - the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
   lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
   `signoff run` of that configuration stops with "no files.odb" on every check that reads a
