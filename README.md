@@ -40,10 +40,10 @@ RTL) in 46 minutes, niced beside the run. runs/runs.rst has the table of runs.
 | global route after the tree | no overflow | 11 at macro pins in router cells with no track; 13 in cells with tracks at the end of the repair stage; open | route-5 |
 | timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.059 ns at ss (TNS -0.11 ns), hold +0.063 ns at ff | route-5 |
 | routed timing before the ECO (extracted) | met | func setup +0.082 ns at ss, hold +0.072 ns at ff (shift +0.035 ns) | route-5 |
-| routed timing, sign-off | setup and hold met in both modes at every corner | met (the slack check's every timing item passes) | route-5 |
+| routed timing, sign-off | setup and hold met in both modes at every corner | met: setup +0.128 ns, hold +0.069 ns (every timing item of the slack check passes) | route-5 |
 | detailed route | no violation | 211 router markers (208 at the SRAM edges), 408 after the ECO, all at the SRAM edges; open | route-5 |
 | antennas | none | 103 nets after the detailed route, 12 after the ECO; open | route-5 |
-| standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized; 115,481 after the ECO, with the diodes and the tree, repair and hold cells | route-5 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized (72,047 without buffers and ties); 115,481 after the ECO, with the diodes and the tree, repair and hold cells | route-5 |
 | seed rate, sustained workload | at least 100% of crossings | 100% | bench |
 | seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.570 ns (wire-load model, ideal clocks) | route-5 (IHP synthesis of `bc00b48`) |
