@@ -1,5 +1,5 @@
 Run route-5: the changed RTL, the event bus, the clock leaves and drive sizing
-===========================================================================
+==============================================================================
 
 Route-5 builds the block again from synthesis to GDS by ``make all``, with the files of commit
 ``e864fd7`` (the RTL of ``bc00b48``; flow, constraints and RTL unchanged since). It answers the
