@@ -29,7 +29,7 @@ skew (0.656 ns at ss), and the router's markers against the SRAMs at their edges
 Every figure in this table comes from run route-5 (the files of commit `e864fd7`; the commits
 after it change only records, the README, the specification's text on the RTL freeze and signoff/pending), its stage reports
 (runs/route-5/reports.txt) and its full sign-off run (runs/route-5/signoff_log.txt,
-runs/signoff.csv), unless the run column says otherwise. CI passed on `585d671` (same flow and
+runs/signoff.csv), unless the run column says otherwise. CI passed on `baaa814` in 34 minutes and on `585d671` (same flow and
 RTL) in 46 minutes, niced beside the run. runs/runs.rst has the table of runs.
 
 | target | specification | measured | run |
@@ -134,7 +134,7 @@ Open (each with its figure in signoff/pending):
   router markers after the ECO's route; R11 (no pin-access errors at macro pins) is not confirmed;
   the DRC deck's density rules were not checked;
 - the global route after the tree: 11 overflow at macro pins in router cells with no track;
-- CI takes 36 to 46 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
+- CI takes 34 to 46 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
 - the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
   lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
   `signoff run` of that configuration stops with "no files.odb" on every check that reads a
