@@ -121,38 +121,112 @@ dict for {iterm entry} $macro_clocks {
 }
 
 # CLOCK GATES
-# A gate drives the root buffer of its own subtree, which the tree builder puts at the
-# centre of the gated registers. Each gate is therefore moved to that centre and given
-# the strongest drive of its family, which keeps the gated net short and its slew low.
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gates 0
-foreach inst [$block getInsts] {
-  if {![regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
-    continue
-  }
+# The registers of a pairing entry's gate spread over up to 400 um, since the entry's
+# logic follows the data, and the tree builder then ends the gate's subtree in leaves of a
+# few registers each over such spans, with up to 0.94 ns of slew at ss where route-5 split
+# them after the tree. A gate whose registers span more than 150 um (half perimeter) is
+# therefore cloned before the tree is built: each copy takes the same clock, enable and
+# test-enable nets and drives its share of the registers, halved along the longer side
+# until each share spans 150 um or less. Every gate then stands at the centre of its
+# registers with the strongest drive of its family, which keeps the gated net short.
+proc pin_span {iterms} {
   set xs {}
   set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $xs $ys]
+}
+proc split_shares {iterms limit} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [pin_span $iterms] dx dy
+  if {$dx + $dy <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {$axis == 1 ? $x : $y}]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_shares $first $limit] [split_shares $second $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_limit [expr {150 * $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set cloned_gates 0
+set gate_copies 0
+foreach inst $gates {
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      lappend sinks $iterm
+      set registers_only [expr {$registers_only && [is_register [$iterm getInst]]}]
     }
   }
-  $inst swapMaster $gate_master
-  if {[llength $xs] > 0} {
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {[llength $sinks] == 0} {
+    continue
   }
-  incr gates
+  set shares [list $sinks]
+  if {$registers_only} {
+    set shares [split_shares $sinks $gate_limit]
+  }
+  set index 0
+  foreach share $shares {
+    lassign [pin_span $share] dx dy xs ys
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$inst getName]_clone_$index]
+      set output [odb::dbNet_create $block [$gated getName]_clone_$index]
+      $output setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $output
+      foreach iterm $share {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr index
+  }
+  if {[llength $shares] > 1} {
+    incr cloned_gates
+  }
 }
+global_connect
 detailed_placement
-puts $report "clock gates moved to their registers and sized to sdlclkp_4: $gates"
+puts $report "clock gates sized to sdlclkp_4 and moved to their registers: [llength $gates], cloned for a span over 150 um: $cloned_gates, copies: $gate_copies"
 
 # CLOCK TRUNKS
-# Each clock enters on the south edge. A trunk of buffers no more than 250 um apart takes
+# Each clock enters on the south edge. A trunk of buffers no more than 600 um apart takes
 # it to the tree's root point, so that no long wire hangs on the port's driver: clk runs
 # north up the station gap to the middle of the band between the macro rows, ring_clk to
-# the centre of its registers.
+# the centre of its registers. A clkbuf_16 with 250 um of wire and the next buffer as its
+# load already takes 0.3 ns at ss, while 600 um of met3 or met4 adds only about 0.1 pF, so
+# route-5's repeaters every 250 um cost 0.9 ns of insertion delay for little slew.
 set core [$block getCoreArea]
 set band_y0 [$core yMin]
 set band_y1 [$core yMax]
@@ -176,7 +250,7 @@ proc build_trunk {port target_x target_y} {
   set y0 [expr {[[$block getCoreArea] yMin] + 5 * $dbu}]
   set rise [expr {abs($target_y - $y0)}]
   set length [expr {$rise + abs($target_x - $x0)}]
-  set stages [expr {int(ceil($length / (250.0 * $dbu))) + 1}]
+  set stages [expr {int(ceil($length / (600.0 * $dbu))) + 1}]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -255,35 +329,6 @@ detailed_placement
 # of its share of the registers, which are halved along the longer side until each share
 # spans 120 um or less. Copies stand at the same depth as the buffer, which keeps the
 # balance of the tree.
-proc pin_span {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $xs $ys]
-}
-proc split_shares {iterms limit} {
-  if {[llength $iterms] < 2} {
-    return [list $iterms]
-  }
-  lassign [pin_span $iterms] dx dy
-  if {$dx + $dy <= $limit} {
-    return [list $iterms]
-  }
-  set axis [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    list $iterm [expr {$axis == 1 ? $x : $y}]
-  }]]
-  set half [expr {[llength $sorted] / 2}]
-  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
-  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-  return [concat [split_shares $first $limit] [split_shares $second $limit]]
-}
 set span_limit [expr {120 * [$block getDbUnitsPerMicron]}]
 set split_leaves 0
 set leaf_copies 0
@@ -545,6 +590,95 @@ dict for {iterm entry} $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival at the registers, and sign-off holds
+# every port register within 0.5 ns of that mean. In route-5 seven were up to 0.66 ns off
+# after the route. Each ungated port register of clk more than 0.15 ns from the mean at ss
+# therefore moves to the ungated leaf net, among those driven from within 100 um, whose
+# registers are nearest to the mean.
+estimate_parasitics -placement
+sta::worst_slack -max
+set register_arrivals {}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [ungated_source $net] ne "clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      set arrival [clock_arrival [pin_name $iterm] ss clk]
+      if {$arrival ne ""} {
+        lappend register_arrivals $arrival
+        if {![dict exists $leaf_nets $net]} {
+          lassign [[$net getFirstOutput] getAvgXY] found x y
+          dict set leaf_nets $net [list $arrival $x $y]
+        }
+      }
+    }
+  }
+}
+set target [mean $register_arrivals]
+set port_registers {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [is_register $inst] && [$inst findITerm CLK] ne "NULL"} {
+      dict set port_registers $inst 1
+    }
+  }
+}
+set moves {}
+set reach [expr {100 * $dbu}]
+foreach inst [dict keys $port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || ![dict exists $leaf_nets $net]} {
+    continue
+  }
+  set arrival [clock_arrival [pin_name $clock_pin] ss clk]
+  if {$arrival eq "" || abs($arrival - $target) <= 0.15} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set best ""
+  dict for {candidate entry} $leaf_nets {
+    lassign $entry candidate_arrival driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {abs($candidate_arrival - $target) + $distance / double($dbu) / 1000.0}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+      set best_arrival $candidate_arrival
+    }
+  }
+  if {$best ne "" && $best ne $net && abs($best_arrival - $target) < abs($arrival - $target) - 0.05} {
+    lappend moves [list $clock_pin $best]
+  }
+}
+
+# The timer is not asked again until every move is made, since it crashed on a query
+# between two of them
+foreach move $moves {
+  lassign $move clock_pin net
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+set moved_registers [llength $moves]
+puts $report [format "port registers of clk: %d, mean register arrival %.3f ns at ss, moved to a leaf nearer the mean: %d" \
+  [dict size $port_registers] $target $moved_registers]
 
 # TIMING REPAIR
 # With the tree built, the SDC is read again, so that port budgets count from the mean

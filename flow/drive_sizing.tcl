@@ -89,3 +89,56 @@ proc upsize_slow_drivers {limit rounds file} {
   }
   return $resized
 }
+
+# SRAM INPUTS
+# The SRAM view is characterized for input slews up to 0.04 ns and states 0.5 ns as its
+# default limit, which no check applies to its pins. The driver of each address, data,
+# mask or control pin above LIMIT_NS at ss is given the next larger drive of its family,
+# for up to ROUNDS rounds; returns the number of cells resized.
+proc upsize_sram_input_drivers {limit rounds} {
+  set block [ord::get_db_block]
+  set scenes [list [sta::find_scene ss]]
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack -max
+    set drivers {}
+    set slow_pins 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(addr|din|csb|web|wmask)[01]} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set pin [sta::find_pin "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+          foreach rise_fall {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $rise_fall $scenes max 0 4])}]
+          }
+        }
+        set driver [$net getFirstOutput]
+        if {$slew > $limit && $driver ne "NULL"} {
+          incr slow_pins
+          dict set drivers [$driver getInst] 1
+        }
+      }
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+      set larger [next_drive [$inst getMaster]]
+      if {![$inst isDoNotTouch] && $larger ne ""} {
+        $inst swapMaster $larger
+        incr changed
+      }
+    }
+    puts "SRAM input sizing round $round: $slow_pins pins above $limit ns at ss, [dict size $drivers] drivers, $changed given a larger drive"
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}

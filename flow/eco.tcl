@@ -124,14 +124,20 @@ puts $report "clock pins above 0.20 ns at ss: $slow_pins, on [dict size $slow_dr
 # of their own families, which keeps the extracted parasitics of their nets
 # (flow/drive_sizing.tcl).
 set sized [upsize_slow_drivers 0.9 3 $report_dir/eco_slew.rpt]
+set sram_sized [upsize_sram_input_drivers 0.45 3]
 # the sign-off SDCs' limit again, without reading the parasitics anew
 set_max_transition 1.0 [current_design]
-puts $report "drivers given a larger drive for slew above 0.9 ns at ss: $sized"
+puts $report "drivers given a larger drive for slew above 0.9 ns at ss: $sized, for SRAM input slew above 0.45 ns: $sram_sized"
 
 # REPAIR
-# Setup, slew and capacitance are repaired in functional operation, hold in both modes
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+# Setup is repaired in functional operation by sizing only, and hold in both modes. A
+# buffer that repair_design or a setup rebuffer inserts here gets a new net that is timed
+# with no wire until sign-off extracts it (EST-0027): in route-5 one such clkbuf_1 drove
+# 790 um to 4.22 ns of slew at ss. Slew and capacitance are therefore repaired before the
+# detailed route, and here only by the drive sizing above, which keeps every net. Hold
+# repair still inserts delay cells, whose nets only the extraction after the route judges.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 read_sdc constraints/puffin_tof_shift.sdc
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -78,15 +78,18 @@ report_corners $report flow
 # The slew repair above precedes the full route and its diodes: route-4 left 1,842 pins
 # above 1 ns at ss on these routes and 2,513 after the detailed route. Drivers of pins
 # above 0.8 ns get the next larger drive, up to three rounds (flow/drive_sizing.tcl);
-# tried on the route-4 database, this left 493 pins in 84 s.
+# tried on the route-4 database, this left 493 pins in 84 s. The drivers of SRAM inputs
+# above 0.4 ns follow, since route-5 reached 0.79 ns at addr0[8] of a queue macro against
+# the 0.5 ns of the macro's view.
 global_route -start_incremental
 set sized [upsize_slow_drivers 0.8 3 $report_dir/global_route_repair_slew.rpt]
 read_sdc constraints/puffin_tof_flow.sdc
+set sram_sized [upsize_sram_input_drivers 0.4 3]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 lassign [stored_overflow] open_overflow closed_overflow
-puts $report "\ndrivers given a larger drive for slew above 0.8 ns at ss: $sized"
+puts $report "\ndrivers given a larger drive for slew above 0.8 ns at ss: $sized, for SRAM input slew above 0.4 ns: $sram_sized"
 puts $report "global route overflow after the drive sizing, in the stored map: $open_overflow in cells with tracks, $closed_overflow in cells with none"
 estimate_parasitics -placement
 estimate_parasitics -global_routing

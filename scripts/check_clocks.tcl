@@ -182,6 +182,40 @@ foreach mode {func shift} {
     }
   }
 
+  # SRAM input slew, judged at the slow corner only
+  # The SRAM view is characterized for input slews up to 0.04 ns and states 0.5 ns as its
+  # default limit, which sign-off does not apply to its pins. Every address, data, mask and
+  # control pin is held to 0.5 ns at ss here, so that the macro's setup and hold figures
+  # extrapolate no further than that.
+  if {$corner eq "ss"} {
+    set worst 0.0
+    set worst_name ""
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![regexp {^(addr|din|csb|web|wmask)[01]} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set name "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        foreach vertex [$pin vertices] {
+          foreach rise_fall {rise fall} {
+            set slew [$vertex slew_scenes_string $rise_fall [list [sta::find_scene $corner]] max 0 4]
+            if {$slew > $worst} {
+              set worst $slew
+              set worst_name $name
+            }
+          }
+        }
+        incr count
+      }
+    }
+    check {$count > 0 && $worst <= 0.5} [format "SRAM input pins: %d, worst slew %.3f ns at %s (limit 0.5 ns)" $count $worst $worst_name]
+  }
+
   # Clock-pin slew, judged at the typical corner only
   set line [report_clock_slew $build_dir/reports/clock_slew_${mode}_$corner.rpt $slew_limit]
   if {$corner eq "tt"} {

@@ -77,3 +77,9 @@ min = 100
 [[goal]]
 figure = "bench_max_seed_latency_cycles"  # seed to trigger word, no contention
 max = 32
+
+# OUTLINE, stated at RTL freeze: 3210 x 2140 um, 3:2, 45% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 6869400
