@@ -619,20 +619,40 @@ foreach net [$block getNets] {
   }
 }
 set target [mean $register_arrivals]
+# The timer's fan-in search crashed on an output port here, so the port registers are
+# found by walking the nets through buffers: those that capture an input port's data or
+# launch an output port's.
+proc buffered_registers {net direction} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne [string toupper $direction] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend found $inst
+      } elseif {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+        set next [$inst findITerm [expr {$direction eq "input" ? "X" : "A"}]]
+        if {[$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
 set port_registers {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} $name]} {
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
-  } else {
-    set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
-  }
-  foreach cell $cells {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && [is_register $inst] && [$inst findITerm CLK] ne "NULL"} {
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  foreach inst [buffered_registers [$bterm getNet] $direction] {
+    if {[$inst findITerm CLK] ne "NULL"} {
       dict set port_registers $inst 1
     }
   }
