@@ -216,11 +216,17 @@ OWN_CHECKS := check-floorplan check-scan scan-flush-final xcheck stream-match ch
 sky130-signoff: gds final-views
 	$(SIGNOFF_FULL) signoff/$(DESIGN).toml
 
-# The IHP reference is a synthesized netlist and is never laid out, so its configuration
-# has no routed database: the checks that read one cannot run on it. It is held to the
-# netlist-level checks and the early sign-off of its constraints.
-ihp-signoff: $(IHP)/1_synth.v
-	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --only lock,design,size --out build/signoff/$(DESIGN)_ihp.netlist
+# The IHP reference is a synthesized netlist and is never laid out. Its database holds the
+# linked netlist alone, so that the function and logic checks can read it; the layout,
+# timing and deck checks need a layout, and ihp-sta times the netlist instead.
+$(STAMPS)/ihp-database.md5: FORCE $(IHP)/1_synth.v
+	$(call stamp,flow/ihp/database.tcl $(IHP)/1_synth.v $(IHP_LIBS),$(OPENROAD) flow/ihp/database.tcl)
+
+$(IHP)/1_synth.odb: $(STAMPS)/ihp-database.md5
+	$(OPENROAD) flow/ihp/database.tcl > $(IHP)/logs/1_database.log 2>&1 || { tail -20 $(IHP)/logs/1_database.log; exit 1; }
+
+ihp-signoff: $(IHP)/1_synth.odb
+	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --only lock,design,size,bench,gatesim,equiv,rtl,structure,crossings --out build/signoff/$(DESIGN)_ihp.netlist
 	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --early $(IHP)/1_synth.v
 
 signoff: gds final-views

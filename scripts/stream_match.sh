@@ -132,6 +132,9 @@ for index, (a, b) in enumerate(zip(sky130, ihp)):
                  % (index, a[0], a[1], b[0], b[1]))
 if len(sky130) != len(ihp):
     sys.exit("STREAM MISMATCH sky130 gives %d words, IHP %d" % (len(sky130), len(ihp)))
+first = min(cycle for cycle, word in sky130)
+last = max(cycle for cycle, word in sky130)
 print("%d trigger words compared" % len(sky130))
+print("%d cycles compared, from cycle %d to %d" % (last - first + 1, first, last))
 print("STREAM MATCH")
 EOF
