@@ -30,7 +30,7 @@ RTL := $(call rtl_of,designs/$(DESIGN).json)
 IHP_RTL := $(call rtl_of,designs/$(DESIGN)_ihp.json)
 COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
 
-.PHONY: all views synth floorplan pdn place scan groute cts global-route route eco finish final-views gds ihp-synth ihp-sta power-sources early bench \
+.PHONY: all sram-views views synth floorplan pdn place scan groute cts global-route route eco finish final-views gds ihp-synth ihp-sta power-sources early bench \
 	coverage mutants check-floorplan check-scan scan-flush scan-flush-final xcheck stream-match check-clocks utilization \
 	sky130-signoff ihp-signoff signoff ci clean
 
@@ -50,7 +50,7 @@ endef
 FORCE:
 
 # RUN-TIME VIEWS
-views: $(VIEWS)/$(SRAM).lib
+sram-views: $(VIEWS)/$(SRAM).lib
 
 $(STAMPS)/views.md5: FORCE
 	$(call stamp,flow/views.tcl $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,tclsh flow/views.tcl)
@@ -126,6 +126,41 @@ eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/6_final.odb
 final-views: $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef $(BUILD)/6_final_tt.spef
 gds: $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# The abstract, both netlists, the timing models and the hand-off SDC of the final layout,
+# each read back with the chip team's tools
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_COMMON := flow/handoff_ports.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/$(SRAM).lib
+
+views: $(BUILD)/reports/read_back.txt
+
+$(STAMPS)/handoff_abstract.md5: FORCE $(BUILD)/6_final.odb
+	$(call stamp,flow/handoff_abstract.tcl $(BUILD)/6_final.odb,$(OPENROAD) flow/handoff_abstract.tcl)
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pg.v &: $(STAMPS)/handoff_abstract.md5
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/handoff_abstract.tcl > $(BUILD)/logs/handoff_abstract.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_abstract.log; exit 1; }
+
+define handoff
+$(STAMPS)/handoff_$(1).md5: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final_$(1).spef
+	$$(call stamp,flow/handoff_timing.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_$(1).spef $(HANDOFF_COMMON),CORNER=$(1) $(OPENROAD) flow/handoff_timing.tcl)
+
+$(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode)_$(1).lib $(HANDOFF)/$(DESIGN)_$(mode)_$(1).sdc $(BUILD)/reports/handoff_ports_$(mode)_$(1).txt) &: $(STAMPS)/handoff_$(1).md5
+	@mkdir -p $(BUILD)/logs
+	CORNER=$(1) $(OPENROAD) flow/handoff_timing.tcl > $(BUILD)/logs/handoff_timing_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/handoff_timing_$(1).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff,$(corner))))
+
+HANDOFF_VIEWS := $(BUILD)/6_final.gds $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/6_final_$(corner).spef \
+	  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+# Every read-back runs, and any failure fails the target
+$(BUILD)/reports/read_back.txt: $(HANDOFF_VIEWS) scripts/read_back_views.sh scripts/read_back_views.tcl
+	scripts/read_back_views.sh all 2>&1 | tee $@.new
+	mv $@.new $@
 
 # IHP REFERENCE
 # Yosys maps the netlist, then the resizer replaces ABC's buffers by trees sized
@@ -212,7 +247,7 @@ utilization: $(BUILD)/6_final.odb
 # SIGN-OFF OF THE WHOLE BLOCK
 # Every result from the committed files to GDS, signoff on both configurations and the
 # own checks. Each runs even when one before it failed; any failure fails the target.
-OWN_CHECKS := check-floorplan check-scan scan-flush-final xcheck stream-match check-clocks utilization ihp-sta
+OWN_CHECKS := check-floorplan check-scan scan-flush-final xcheck stream-match check-clocks utilization ihp-sta views
 sky130-signoff: gds final-views
 	$(SIGNOFF_FULL) signoff/$(DESIGN).toml
 
