@@ -30,7 +30,7 @@ RTL := $(call rtl_of,designs/$(DESIGN).json)
 IHP_RTL := $(call rtl_of,designs/$(DESIGN)_ihp.json)
 COMMON := flow/common.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
 
-.PHONY: all sram-views views synth floorplan pdn place scan groute cts global-route route eco finish final-views gds ihp-synth ihp-sta power-sources early bench \
+.PHONY: all sram-views views synth floorplan pdn place scan groute cts global-route route eco finish final-views gds ihp-synth ihp-sta power-sources early early-sky130 early-ihp bench \
 	coverage mutants check-floorplan check-scan scan-flush scan-flush-final xcheck stream-match check-clocks utilization \
 	sky130-signoff ihp-signoff signoff ci clean
 
@@ -199,8 +199,13 @@ power-sources: $(BUILD)/3_pdn.odb
 	$(OPENROAD) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 || { tail -20 $(BUILD)/logs/power_sources.log; exit 1; }
 	@cat $(BUILD)/reports/power_sources.toml
 
-early: $(BUILD)/4_scan.odb $(IHP)/1_synth.v
+# Two targets, so that the reference's check runs while the block is placed
+early: early-sky130 early-ihp
+
+early-sky130: $(BUILD)/4_scan.odb
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/4_scan.odb
+
+early-ihp: $(IHP)/1_synth.v
 	$(SIGNOFF) signoff/$(DESIGN)_ihp.toml --early $(IHP)/1_synth.v
 
 bench:
