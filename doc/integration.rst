@@ -7,7 +7,7 @@ chip team needs to place it, connect its pins and supplies, and time it at the t
 behaviour is given in Puffin-TOF interface, and the reasons behind the floorplan and the budgets
 in Puffin-TOF plan (Floorplan, Timing budgets).
 
-Every figure marked route-5 comes from the routed database of run route-5, which is not the
+Every figure marked route-6 comes from the routed database of run route-6, which is not the
 release. The release run will replace those figures, and the record of its views will name it.
 
 Views
@@ -62,7 +62,7 @@ Pins
 
 Signal pins are single rectangles on the outline, met3 (1.00 x 0.30 um) on the west and east
 edges and met2 (0.14 x 1.00 um) on the north and south edges. Positions are the pin rectangles'
-extent along their edge in the abstract (route-5).
+extent along their edge in the abstract (route-6).
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,9 @@ The chip feeds both rails at the west and east ends of every met5 strap (x 40.82
 to the met1 rails, and each SRAM ring joins the met5 straps over it.
 
 The block's static drop budget is 3% of 1.60 V, 48 mV per rail, counted from ideal supplies at
-the strap ends with 6 mW per SRAM. The route-5 sign-off IR check took 20.0 mV on ``VPWR`` and
-20.2 mV on ``VGND`` of it (1.1% of the 1.80 V that the check analysed). The drop of the chip's own grid up to
-the strap ends is not in these figures and must be held by the chip.
+the strap ends with 6 mW per SRAM. The route-6 sign-off IR check took 20.6 mV on ``VPWR`` and
+20.8 mV on ``VGND`` of it (1.14% and 1.16% of the 1.80 V that the check analysed). The drop of
+the chip's own grid up to the strap ends is not in these figures and must be held by the chip.
 
 Clocks
 ------
@@ -124,7 +124,7 @@ Clocks
 has its own tree inside the block. The chip delivers each to its pin only. The SRAM clock pins
 are driven from the block's own tree.
 
-Insertion delay from the pin to the registers, taken with an ideal edge at the pin, in route-5:
+Insertion delay from the pin to the registers, taken with an ideal edge at the pin, in route-6:
 
 .. list-table::
    :header-rows: 1
@@ -138,43 +138,44 @@ Insertion delay from the pin to the registers, taken with an ideal edge at the p
    * - ``clk``
      - ss
      - 15,477
-     - 4.868
-     - 5.519
-     - 6.370
+     - 4.135
+     - 4.621
+     - 5.332
    * - ``clk``
      - tt
      - 15,477
-     - 2.710
-     - 3.082
-     - 3.593
+     - 2.319
+     - 2.592
+     - 3.012
    * - ``clk``
      - ff
      - 15,477
-     - 1.803
-     - 2.055
-     - 2.380
+     - 1.543
+     - 1.724
+     - 1.994
    * - ``ring_clk``
      - ss
      - 204
-     - 2.169
-     - 2.216
-     - 2.335
+     - 1.751
+     - 1.778
+     - 1.862
    * - ``ring_clk``
      - tt
      - 204
-     - 1.218
-     - 1.240
-     - 1.285
+     - 0.991
+     - 1.003
+     - 1.025
    * - ``ring_clk``
      - ff
      - 204
-     - 0.826
-     - 0.838
-     - 0.862
+     - 0.662
+     - 0.678
+     - 0.687
 
-The models carry the earliest and latest figures as the clock pins' clock-tree paths. The chip's
-tree should balance the block's clock pins against the chip registers that talk to the block,
-with the mean above as the block's share of the insertion delay.
+The models carry the earliest and latest figures as the clock pins' clock-tree paths, so a
+model must be used with the insertion delays of its own run. The chip's tree should balance the
+block's clock pins against the chip registers that talk to the block, with the mean above as
+the block's share of the insertion delay.
 
 Resets
 ------
@@ -265,16 +266,16 @@ to 0. ``scan_en`` and ``test_mode`` have no arc in either mode, because both mod
 case analysis. ``func`` and ``shift`` models differ only on the reset arcs.
 
 The read-back compares each model with the block's own STA at the same corner on the extracted
-SPEF (record of run views-route5, Model against the block). Without derates the models match the block within 0.001 ns on
-input setup and hold, and give the latest clock-to-output 0.005 to 0.055 ns late, which is on
-the safe side. Three limits of the models follow from the comparison, and the chip must allow
-for each:
+SPEF (record of run views-route6, Model against the block). In route-6, without derates, the
+models match the block's input setup and hold to the 0.001 ns of the reports, and give the
+latest clock-to-output 0.005 to 0.055 ns late, which is on the safe side. Three limits of the
+models follow from the comparison, and the chip must allow for each:
 
-- The models carry no on-chip variation derate. In route-5 they are optimistic against the
-  block's derated STA by up to 0.44 ns at ss (0.25 ns at tt, 0.16 ns at ff) on input setup and
-  hold, and by up to 0.42 ns at ss on the latest clock-to-output.
-- They keep the latest clock-to-output only. In route-5 the earliest output change comes up to
-  0.05 ns before the model's figure without derates and up to 0.45 ns with them (ss), so a hold
+- The models carry no on-chip variation derate. In route-6 they are optimistic against the
+  block's derated STA by up to 0.39 ns at ss (0.22 ns at tt, 0.14 ns at ff) on input setup and
+  hold, and by up to 0.38 ns at ss on the latest clock-to-output.
+- They keep the latest clock-to-output only. In route-6 the earliest output change comes up to
+  0.05 ns before the model's figure without derates and up to 0.40 ns with them (ss), so a hold
   check at the top on a block output is optimistic by that much.
 - Setup and hold values are scalars, taken with an ideal edge at the input, and do not follow
   the chip's driver slew.
@@ -297,7 +298,7 @@ Scan
 ----
 
 Full scan covers every flip-flop except the first stage of each synchronizer. The chains were
-stitched by location after placement (route-5):
+stitched by location after placement (route-6, which keeps route-5's stitched database):
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +352,12 @@ SRAMs
 The eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros have a typical Liberty view only. The
 block's SDC derates their cell delays by 10% at every corner, and the SDC's 1.0 ns maximum
 transition binds their address and mask pins in place of the 0.04 ns of their Liberty, which no
-cell meets at ss. The block's internal setup and hold margins (route-5: setup +0.128 ns, hold
-+0.069 ns) rest on that typical view, among them the half-cycle read paths.
+cell meets at ss. The block's internal setup and hold margins (route-6, the flow's STA of the
+final layout: setup +0.071 ns at ss, hold +0.069 ns at ff) rest on that typical view, among them
+the half-cycle read paths. The two worst paths themselves pass no SRAM pin.
 
-No port figure rests on it. None of the port paths compared at any corner in route-5 passes
-through an SRAM pin, on the data or the clock side (record of run views-route5).
+No port figure rests on it. None of the port paths compared at any corner in route-6 passes
+through an SRAM pin, on the data or the clock side (record of run views-route6).
 
 Rebuilding
 ----------
@@ -381,17 +383,32 @@ Each stage is redone only when the content of its inputs changes.
 Not signed off
 --------------
 
-The block is not signed off. Route-5's sign-off run ended with SIGNOFF FAIL, and the items
-below are open, each with its figure in the project's list of pending items:
+The block is not signed off. The DRC result of route-6's sign-off run is not yet recorded, and
+the run leaves these classes open, each with its figure in the project's list of pending items:
 
-- slew: 121 pins over 1 ns at ss, behind a buffer that the ECO stage inserted;
-- antennas: 12 nets after the ECO;
-- clock-pin slew (175 ps at tt on 21 pins) and port skew (0.656 ns at ss on 7 of 500 port
-  registers);
-- the router's markers against the SRAMs at their edges (199 met4 spacing and 2 shorts in the
-  sign-off routing check), and pin access at the SRAM pins not confirmed;
-- the DRC deck's density rules were not checked, and the deck sees the SRAMs as black boxes;
-- 11 global-route overflows at macro pins after the tree.
+- electrical: 191 pins over the 1 ns slew limit at ss in both modes (worst 1.454 ns at
+  ``wire21118/A``, on long nets behind the placement repair's wire buffers), and one SRAM output
+  over its capacitance limit (``dout1[16]`` of station 1, 28.01 fF against 27.56 fF);
+- antennas: 14 nets after the ECO's one repair round;
+- clocks: port skew 0.504 ns at ss against 0.5 ns on 1 of 500 port registers (on
+  ``scan_in[0]``), while the clock-pin slew item passes;
+- routing: 198 met4 spacing markers and 5 met4 shorts between nets and the SRAMs at their pin
+  edges.
 
-The IHP reference is a synthesized netlist, never laid out, and is held to its netlist-level
+The project's own checks leave these open:
+
+- the own clock check fails at ss and tt: port registers stand up to +0.529 ns from the ``clk``
+  mean at ss against 0.3 ns, two SRAM clock pins are +0.456 and -0.336 ns from their registers at
+  ss, and 206 clock-network pins (tree buffer inputs and diodes) are above 150 ps at tt;
+- the clock tree misses its aim of half of route-5's insertion delay and a spread under 0.5 ns.
+  The own clock check, which times the routed block with its full SDC (input driver and
+  derates), gives a ``clk`` mean of 4.941 ns at ss and a spread of 1.256 ns;
+- the router leaves 236 markers after the detailed route and 406 after the ECO stage's route,
+  nearly all at the SRAM pin edges, and pin access at the SRAM pins is not confirmed;
+- 10 global-route overflows after the tree and 11 at the end of its repair stage, all in router
+  cells with tracks;
+- CI takes 45.5 minutes against the 20-minute aim.
+
+The DRC deck's density rules are not checked, and the deck sees the SRAMs as black boxes. The
+IHP reference is a synthesized netlist, never laid out, and is held to its netlist-level
 checks only.

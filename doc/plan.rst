@@ -375,6 +375,16 @@ full cycle of their own (the transport stage). The path from a station's queue-w
 its queue macro and the read addresses from the lanes to the macros each cross about half of the
 die within one cycle.
 
+The IHP reference is timed on its synthesized netlist only, by OpenSTA in ``func`` at
+slow_1p08V_125C. Its standard cells and its SRAM use the kit's slow views (for the SRAM a
+characterized slow view, not a typical one). The clocks are ideal, with no latency and no skew,
+and the clock gates pass them with no delay. The uncertainty (0.37 ns setup, 0.05 ns hold) and
+the derates of 1.05 late and 0.95 early on every cell and net are the sky130 block's, and wires
+follow the Liberty's 30k wire-load model. This figure covers setup only. It leaves out
+placement, routing, extracted parasitics, clock trees, hold, the other corners and the
+electrical limits, since the reference is never laid out (run record "IHP reference: netlist checks
+and setup timing", Setup timing).
+
 Size
 ----
 
