@@ -270,3 +270,44 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 408 (router), 0 (DRC)
      - 1.00
      - route-5.rst
+   * - route-6 (tree)
+     - trunk at 600 um, clock gates cloned by region, port registers balanced, repair
+     - +0.209
+     - 0
+     - +0.097
+     - 
+     - 
+     - 
+     - 
+     - route-6.rst
+   * - route-6 (global route)
+     - global route, antennas, repair, full route again, antennas, hold repair, drive sizing
+       and SRAM input sizing
+     - -0.182
+     - -0.84
+     - +0.051
+     - 
+     - 11
+     - 
+     - 
+     - route-6.rst
+   * - route-6 (routed)
+     - detailed route to iteration 5, extracted parasitics (flow's own timing)
+     - -0.001
+     - -0.001
+     - +0.072
+     - 
+     - 
+     - 236 (router)
+     - 
+     - route-6.rst
+   * - route-6 (ECO)
+     - ECO by sizing only, finish, GDS and the full sign-off run
+     - +0.070
+     - 0
+     - +0.069
+     - 
+     - 
+     - 406 (router), 0 (DRC)
+     - 1.20
+     - route-6.rst
