@@ -131,7 +131,8 @@ of 45 items. The rtl check passes (route-4: 58 registers differed).
      - 199 met4 spacing, 1 met3 and 1 met4 short, all against the SRAMs at their edges
      - 199 and 5 shorts
      - met4 jogs past the notch in the macro obstruction; the two shorts are on new SRAM
-       input-buffer nets
+       input-buffer nets (read again in route-6.rst: no marker lies in a notch, the wires on the
+       edge track pass wide obstruction faces at 0.32 um against 0.4 um)
    * - drc
      - no violation: every rule item passed, and the check failed only on its pending row, now
        removed (density not checked; the SRAMs are black boxes to the deck)
