@@ -7,60 +7,70 @@ trigger word per seed with the measured 1/beta. It also carries the readout bloc
 bus across its outline in exactly two cycles. It is configured over a 10 MHz register ring.
 
 The block is built for sky130hd (laid out, to be signed off) and synthesized for IHP SG13G2 as the
-reference, from the same SystemVerilog. It has about 75,000 standard cells and eight
+reference, from the same SystemVerilog. It has about 75,000 synthesized standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![routed layout, run route-5](runs/route-5/layout.png)
+![routed layout, run route-6](runs/route-6/layout.png)
 
-**Status: not signed off.** The RTL was frozen at `d57dd19` and changed once since, at
-`bc00b48`, for the rtl check (doc/plan.rst, RTL freeze). Run route-5 builds the block from
-synthesis to GDS by `make all` from the files of commit `e864fd7` (runs/route-5.rst), and a full
-`signoff run --record` read the result. Its verdict is SIGNOFF FAIL: 23 checks passed, and
-slack and drc failed only on their pending rows, which the clean results left with nothing to
-cover. Setup and hold are met in both modes at every corner (setup +0.128 ns, hold +0.069 ns);
-the DRC deck found no violation (density not checked, SRAMs black boxes); the rtl and LVS checks
-pass. Both rows are removed, and `signoff run --only slack` on the same database then passed
-(45 of 45 items); drc was not run again. Open, each with its figure in signoff/pending: slew
-(121 pins over 1 ns at ss), antennas (12 nets), clock-pin slew (175 ps at tt on 21 pins), port
-skew (0.656 ns at ss), and the router's markers against the SRAMs at their edges.
+**Status: not signed off; release 1.0 not made.** The RTL was frozen at `d57dd19` and changed once
+since, at `bc00b48`, for the rtl check (doc/plan.rst, RTL freeze). Run route-6 builds the block
+by `make all` from the files of commit `1d3d5f9` (synthesis to scan stitching as in route-5,
+whose inputs did not change; the clock tree, global route, detailed route, ECO, fill and GDS
+anew), and a full `signoff run --record` read the result (runs/route-6.rst). Its verdict is
+SIGNOFF OPEN: 25 checks passed, and routing, antenna, clocks and electrical failed, each on its
+pending row. Setup and hold are met in both modes at every corner (setup +0.070 ns, hold
++0.069 ns), the DRC deck finds no violation, and the rtl, equivalence and LVS checks pass. Open,
+each with its figure in signoff/pending: slew (191 pins over 1 ns at ss) and one SRAM output over
+its capacitance limit, antennas (14 nets), port skew (0.504 ns at ss on one port register) and
+the router's markers against the SRAMs at their edges.
 
 ## Targets and results
 
-Every figure in this table comes from run route-5 (the files of commit `e864fd7`; the commits
-after it change only records, the README, the specification's text on the RTL freeze and signoff/pending), its stage reports
-(runs/route-5/reports.txt) and its full sign-off run (runs/route-5/signoff_log.txt,
-runs/signoff.csv), unless the run column says otherwise. CI passed on `baaa814` in 34 minutes and on `585d671` (same flow and
-RTL) in 46 minutes, niced beside the run. runs/runs.rst has the table of runs.
+Every figure in this table comes from run route-6 (the files of commit `1d3d5f9`), its stage
+reports (runs/route-6/reports.txt), its full sign-off run (runs/route-6/signoff_log.txt,
+runs/signoff.csv) and the own checks on its finished block, unless the run column says
+otherwise. The commits after `1d3d5f9` add the hand-off views, the IHP reference's database and
+records, and change no stage of the flow. runs/runs.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +1.614 ns, TNS 0 (ideal clocks, estimated parasitics) | route-5 |
-| core clock after the tree | 12.475 ns | WNS +0.066 ns at ss, hold +0.096 ns at ff (estimated parasitics) | route-5 |
-| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.367 ns | route-5 |
-| global route after the tree | no overflow | 11 at macro pins in router cells with no track; 13 in cells with tracks at the end of the repair stage; open | route-5 |
-| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.059 ns at ss (TNS -0.11 ns), hold +0.063 ns at ff | route-5 |
-| routed timing before the ECO (extracted) | met | func setup +0.082 ns at ss, hold +0.072 ns at ff (shift +0.035 ns) | route-5 |
-| routed timing, sign-off | setup and hold met in both modes at every corner | met: setup +0.128 ns, hold +0.069 ns (every timing item of the slack check passes) | route-5 |
-| detailed route | no violation | 211 router markers (208 at the SRAM edges), 408 after the ECO, all at the SRAM edges; open | route-5 |
-| antennas | none | 103 nets after the detailed route, 12 after the ECO; open | route-5 |
-| standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized (72,047 without buffers and ties); 115,481 after the ECO, with the diodes and the tree, repair and hold cells | route-5 |
-| seed rate, sustained workload | at least 100% of crossings | 100% | bench |
-| seed-to-trigger latency | at most 32 cycles | 24 cycles | bench |
-| IHP netlist setup at slow_1p08V_125C | met | WNS +3.570 ns (wire-load model, ideal clocks) | route-5 (IHP synthesis of `bc00b48`) |
-| stream match, IHP against sky130 | same words, same cycles | 1,400 words matched on the routed netlist | route-5 |
-| scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-5 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | route-5 sign-off run |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (in CI) | route-5 sign-off run |
-| outline | 3:2, 45% starting utilization | 3210 x 2140 um die, 45.0% | route-5 |
-| slew | at most 1 ns | 121 pins over at ss (19 at tt, 13 at ff), worst 4.22 ns behind a buffer that the ECO's repair inserted; open | route-5 |
-| clock-pin slew | at most 150 ps at tt | 175 ps (21 register clock pins); open | route-5 |
-| port skew | 0.5 ns with macros | 0.656 ns at ss (7 of 500 port registers); open | route-5 |
-| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-5 |
-| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-5 |
-| RTL to final netlist | every register's next state equal | passed (2 of 47,800 points rest on random cycles) | route-5 |
-| utilization | 45% starting | 45.0% starting, 51.8% final, 26.4% of cells over the area left by macros and halos | route-5 |
-| LVS | clean | clean | route-5 |
-| DRC | clean | no violation (density not checked, SRAMs black boxes to the deck) | route-5 |
+| core clock at ss_100C_1v60, placed | 12.475 ns (80.16 MHz) | WNS +1.614 ns, TNS 0 (ideal clocks, estimated parasitics) | route-5 (same placement) |
+| core clock after the tree | 12.475 ns | WNS +0.209 ns at ss, hold +0.097 ns at ff (estimated parasitics) | route-6 |
+| half-cycle SRAM reads, placed | 2.0 ns of setup slack | 3.367 ns | route-5 (same placement) |
+| clock tree, clk at ss after the tree | (aim: half of route-5's insertion delay, spread under 0.5 ns) | insertion mean 5.117 ns (route-5: 6.079), spread 0.977 ns (1.156); routed 4.941 ns and 1.256 ns; aim missed | route-6 |
+| global route after the tree | no overflow | 10, and 11 at the end of the repair stage, all in router cells with tracks; open | route-6 |
+| timing at global route, before the detailed route | setup within 1 ns and 10 ns TNS, hold within 0.1 ns (the flow's gate) | func: setup -0.182 ns at ss (TNS -0.84 ns), hold +0.051 ns at ff | route-6 |
+| routed timing, sign-off | setup and hold met in both modes at every corner | met: setup +0.070 ns, hold +0.069 ns, every item of the slack check passes (45 of 45) | route-6 |
+| detailed route | no violation | 236 router markers after the routing stage, 406 after the ECO; the sign-off routing check finds 198 met4 spacing and 5 met4 shorts, all at the SRAM pin edges; open | route-6 |
+| antennas | none | 89 nets after the detailed route, 14 after the ECO's one repair round; open | route-6 |
+| slew | at most 1 ns | 191 pins over at ss, worst 1.454 ns (route-5: 121 pins, worst 4.224 ns); open | route-6 |
+| capacitance | within the Liberty limits | 1 pin over: SRAM output `dout1[16]` of station 1, 28.01 fF against 27.56 fF; open | route-6 |
+| clock-pin slew | at most 150 ps at tt | passed at the register clock pins (route-5: 175 ps on 21 pins) | route-6 |
+| port skew | 0.5 ns with macros | 0.504 ns at ss on 1 of 500 port registers (`ring_read_data[29]`, on `scan_in[0]`; route-5: 0.656 ns on 7); open | route-6 |
+| SRAM input slew (own clock check) | 0.5 ns at ss, the macro view's default limit | worst 0.453 ns (`addr0[2]` of station 2; route-5: 0.790 ns); passed | route-6 |
+| standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized (72,047 without buffers and ties); 125,811 on the finished block, with 28,700 diodes, the tree (2,892 clock gates, about 9,400 clock buffers) and the repair and hold cells | route-6 |
+| seed rate, sustained workload | at least 100% of crossings | 100% | route-6 sign-off run (bench) |
+| seed-to-trigger latency | at most 32 cycles | 24 cycles | route-6 sign-off run (bench) |
+| IHP netlist setup at slow_1p08V_125C | met | WNS +3.570 ns, with the scope in runs/ihp-reference.rst (wire-load model, ideal clocks, setup only) | ihp-reference |
+| IHP netlist checks | bench, gate simulation, equivalence, rtl, structure, crossings | all pass in `make ihp-signoff`; the layout, timing and deck checks are not run for a reference that is never laid out | ihp-reference |
+| stream match, IHP against sky130 | same words, same cycles | 1,400 trigger words over 2,799 cycles matched on the routed netlist | route-6 |
+| scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-6 |
+| mutants | 26 of 30, 14 of 20 | passed | route-6 sign-off run |
+| coverage | 90% lines and branches | passed (100% lines, 99.5% branches in route-5's run) | route-6 sign-off run |
+| outline | 3:2, 45% starting utilization; die at most 6,869,400 um2 | 3210 x 2140 um = 6,869,400 um2, 45.0% | route-6 |
+| IR drop, power | 3% per rail | passed (static, 152 source points at the met5 strap ends) | route-6 |
+| equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-6 |
+| RTL to final netlist | every register's next state equal | passed | route-6 |
+| utilization | 45% starting | 45.0% starting, 55.0% final, 31.6% of cells over the area left by macros and halos | route-6 |
+| LVS | clean | clean (10 of 10 items) | route-6 |
+| DRC | clean | no violation, 3 of 3 items (density not checked, SRAMs black boxes to the deck) | route-6 |
+| hand-off views | build and read back | built by `make views` and read back, 103 items pass; the timing models carry no derates and are up to 0.39 ns optimistic against the block's derated STA (runs/views-route6.rst) | route-6 |
+
+SRAM timing is an estimate. The sky130 SRAM has a typical Liberty view only, which the SDC derates
+by 10% at every corner, and it is characterized for input slews up to 0.04 ns, so each SRAM setup,
+hold and read figure extrapolates its tables. The own clock check holds the SRAM inputs to 0.5 ns at
+ss to bound that extrapolation. The DRC deck's density rules are not part of the sign-off run, and
+the flow places no metal fill, so density is not claimed. The deck reads the SRAMs as black boxes.
 
 ## Test command
 
@@ -68,23 +78,33 @@ RTL) in 46 minutes, niced beside the run. runs/runs.rst has the table of runs.
 .ci/run
 ```
 
-It runs `make ci`: the testbench, its coverage, its mutants and the four-state check on the RTL, synthesis for
-both kits, the floorplan, power grid, placement and scan stitching, the floorplan and scan checks,
-`signoff run --early` on the stitched database and on the IHP netlist, and the IHP setup check.
+It runs `make ci`: the testbench, its coverage, its mutants and the four-state check on the RTL,
+synthesis for both kits, the floorplan, power grid, placement and scan stitching, the floorplan
+and scan checks, `signoff run --early` on the stitched database and on the IHP netlist, and the
+IHP setup check. A clean run on `6e570d7` took 45.5 minutes beside route-6's detailed route
+(synthesis 3.7, floorplan and power grid 1.0, placement 34.4, scan stitching 1.7, the scan check
+and the early sign-off runs 4.8 minutes; bench, coverage and mutants ran beside them, the mutants
+for 4.0 minutes). Placement of 80,000 instances bounds it, so the 20-minute aim is not met.
+A clean run on `79dc559`, with the changed SRAM abstract and the reference's early sign-off
+beside placement, passed in 40.7 minutes beside the sign-off run's DRC (placement 30.6 minutes).
 
 Other targets:
 
-- `make gds` and `make final-views`: the flow to the routed, filled database, GDS, netlist,
-  abstract LEF, and per corner the extracted SPEF, timing model and hand-off SDC; each stage
-  writes its database under `build/puffin_tof/` and is redone only when its inputs' content
-  changes;
+- `make gds` and `make final-views`: the flow to the routed, filled database, GDS and netlist,
+  and per corner the extracted SPEF and the flow's timing reports; each stage writes its
+  database under `build/puffin_tof/` and is redone only when its inputs' content changes;
+- `make views`: the hand-off views of the final database (abstract LEF, netlist with and
+  without supply pins, timing models and SDC per mode at ss, tt and ff, SPEF per corner, GDS),
+  each read back with OpenROAD, OpenSTA or KLayout (doc/integration.rst, runs/views-route6.rst);
 - `make signoff`: everything from the committed files to GDS, then `signoff run` on the sky130
-  configuration in full and on the IHP reference's netlist-level checks, and every own check
-  (floorplan, scan, scan flush on the final netlist, four-state, stream match on the routed
-  netlist, clock arrival and slew, utilization, IHP setup); it fails if any of them fails;
+  configuration in full, `make ihp-signoff`, and every own check (floorplan, scan, scan flush on
+  the final netlist, four-state, stream match on the routed netlist, clock arrival, clock and
+  SRAM input slew, utilization, IHP setup, the views' read-back); it fails if any of them fails;
+- `make ihp-signoff`: the IHP reference's bench, gate simulation, equivalence, rtl, structure
+  and crossing checks on a database of its linked netlist, and its early sign-off;
 - `make groute` (congestion map of the placed design), `make scan-flush` (shift through every
   chain on the stitched netlist), `make stream-match`, `make bench`, `make coverage`,
-  `make mutants`.
+  `make mutants`, `make sram-views` (the run-time SRAM LEF and Liberty).
 
 ## Tools
 
@@ -102,10 +122,10 @@ block off.
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases and the four-state check's bench |
 | `constraints/` | SDC by mode and kit |
-| `flow/` | synthesis and one OpenROAD script per stage |
-| `scripts/` | the project's own checks |
+| `flow/` | synthesis, one OpenROAD script per stage, the hand-off views |
+| `scripts/` | the project's own checks and the views' read-back |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
 
 ## Closed and open
@@ -115,27 +135,32 @@ Closed:
 - specification (doc/plan.rst, doc/interface.rst), reference model, RTL (frozen at `d57dd19`,
   changed once at `bc00b48` with its reason), testbench with twelve runs, both figures meeting
   their goals, mutants and coverage above their bars, coverage in CI;
-- constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup;
-- floorplan, power grid, placement and scan stitching, with CI checks; the outline stated in the
-  plan (Floorplan);
+- constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup
+  with its scope stated (runs/ihp-reference.rst), and the IHP reference's netlist checks;
 - every stage of the flow from synthesis through the ECO, fill and GDS, run by `make` on the
-  block (route-5); routed timing met in both modes at every corner; the rtl, equivalence, gate
-  simulation, crossing, IR-drop and LVS checks pass; utilization measured on the filled database.
+  block (route-6); routed timing met in both modes at every corner; the rtl, equivalence, gate
+  simulation, crossing, IR-drop and LVS checks pass; the clock-pin slew passes; the SRAM inputs
+  stay under 0.5 ns at ss; utilization measured on the filled database;
+- the hand-off views and their read-back (`make views`), and the integration notes
+  (doc/integration.rst), on route-6.
 
 Open (each with its figure in signoff/pending):
 
-- slew: 121 pins over 1 ns at ss. The worst net is behind a clkbuf_1 that the ECO stage's
-  repair_design inserted while it timed the nets it changed with no wire (EST-0027); the ECO
-  should size drivers only;
-- antennas: 12 nets after the ECO's one repair round;
-- clock-pin slew (175 ps at tt on 21 pins) and port skew (0.656 ns at ss on 7 of 500 port
-  registers); the own clock check fails at ss and tt on port registers and three SRAM clock pins;
-- the SRAM pin edges: 199 met4 spacing markers and 2 shorts in the sign-off routing check, 408
-  router markers after the ECO's route; R11 (no pin-access errors at macro pins) is not confirmed;
-  the DRC deck's density rules were not checked;
-- the global route after the tree: 11 overflow at macro pins in router cells with no track;
-- CI takes 34 to 46 minutes, over the 20-minute aim, mostly placement of 75,000 cells;
-- the IHP reference is a synthesized netlist and is never laid out: `make ihp-signoff` runs its
-  lock, design and size checks (passed) and its early sign-off of constraints (passed). A full
-  `signoff run` of that configuration stops with "no files.odb" on every check that reads a
-  routed database; those checks are not run for the reference.
+- slew: 191 pins over 1 ns at ss, worst 1.454 ns, on long nets that the repair before the
+  detailed route leaves too slow; one SRAM output over its capacitance limit by 0.45 fF;
+- antennas: 14 nets after the ECO's one repair round;
+- port skew: 0.504 ns at ss on one of 500 port registers (the chain's first register on
+  `scan_in[0]`), against 0.5 ns; the own clock check fails at ss and tt on port registers and
+  two SRAM clock pins, and on 206 tree pins above 150 ps at tt;
+- the clock tree misses its aim: insertion delay 4.94 ns routed at ss and spread 1.26 ns,
+  against about half of route-5's 5.88 ns and 0.5 ns;
+- the SRAM pin edges: 198 met4 spacing markers and 5 met4 shorts in the sign-off routing check,
+  406 router markers after the ECO's route; R11 is not confirmed. The run-time LEF change of
+  `79dc559` (met4 obstructed out to the edge beside wide faces) cleared them in a one-macro trial
+  and has not been run on the block, so the flow at that commit differs from route-6's in the
+  SRAM abstract;
+- the global route after the tree leaves 10 overflow, all in router cells with tracks, and the
+  gate lets up to 50 through;
+- DRC density is not checked, and the SRAMs are black boxes to the deck;
+- CI takes 41 to 46 minutes, over the 20-minute aim;
+- release 1.0 is not made: it waits for a sign-off run with nothing open.
