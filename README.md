@@ -29,8 +29,11 @@ the router's markers against the SRAMs at their edges.
 Every figure in this table comes from run route-6 (the files of commit `1d3d5f9`), its stage
 reports (runs/route-6/reports.txt), its full sign-off run (runs/route-6/signoff_log.txt,
 runs/signoff.csv) and the own checks on its finished block, unless the run column says
-otherwise. The commits after `1d3d5f9` add the hand-off views, the IHP reference's database and
-records, and change no stage of the flow. runs/runs.rst has the table of runs.
+otherwise. The commits after `1d3d5f9` add the hand-off views, the IHP reference's database,
+the CI's split early sign-off and records. One of them, `79dc559`, changes the run-time SRAM LEF
+(met4 obstructed out to the pin edges beside wide faces), which route-6 did not use, so a build
+from that commit on differs from route-6 in the SRAM abstract. runs/runs.rst has the table of
+runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
