@@ -127,8 +127,9 @@ dict for {iterm entry} $macro_clocks {
 # them after the tree. A gate whose registers span more than 150 um (half perimeter) is
 # therefore cloned before the tree is built: each copy takes the same clock, enable and
 # test-enable nets and drives its share of the registers, halved along the longer side
-# until each share spans 150 um or less. Every gate then stands at the centre of its
-# registers with the strongest drive of its family, which keeps the gated net short.
+# until each share spans 150 um or less and its estimated load is under 30 fF. Every gate
+# then stands at the centre of its registers with the strongest drive of its family, which
+# keeps the gated net short.
 proc pin_span {iterms} {
   set xs {}
   set ys {}
@@ -159,6 +160,34 @@ proc split_shares {iterms limit} {
   return [concat [split_shares $first $limit] [split_shares $second $limit]]
 }
 
+# Estimated load of a gate share in fF at ss: register clock pins and a Steiner length
+# taken as the half perimeter, longer by a factor for many pins
+proc share_load {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_span $iterms] dx dy
+  set count [llength $iterms]
+  set wire [expr {($dx + $dy) / double($dbu) * max(1.0, 0.35 * sqrt($count + 1))}]
+  return [expr {1.7 * $count + 0.215 * $wire}]
+}
+proc split_gate_shares {iterms limit load_limit} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [pin_span $iterms] dx dy
+  if {$dx + $dy <= $limit && [share_load $iterms] <= $load_limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {$axis == 1 ? $x : $y}]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_gate_shares $first $limit $load_limit] [split_gate_shares $second $limit $load_limit]]
+}
+
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_limit [expr {150 * $dbu}]
 set gates {}
@@ -185,7 +214,7 @@ foreach inst $gates {
   }
   set shares [list $sinks]
   if {$registers_only} {
-    set shares [split_shares $sinks $gate_limit]
+    set shares [split_gate_shares $sinks $gate_limit 30.0]
   }
   set index 0
   foreach share $shares {
@@ -297,21 +326,54 @@ foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
 puts $report [build_trunk ring_clk [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 
 # CLOCK TREES
-# The tree builder puts the clock gates, as sinks with the latency of their subtrees, on a
-# tree of their own and balances it against the free registers with delay buffers. A
+# Each gate drives its registers directly: the builder gets no tree below a gate, which in
+# route-6 added a clkbuf_16 root and one more level (about 0.87 ns at ss) behind every
+# gate, and the gate copies above are split to a load that a sdlclkp_4 drives in about
+# 0.2 ns. The builder then balances the gates, as sinks, against the free registers. A
 # fanout limit of 10 makes its H-tree branch down to small regions, since each branch end
-# otherwise drives 15 cluster buffers over some 400 um. The SDC sets no fanout limit, so
-# this one is lifted again once the tree is built.
+# otherwise drives 15 cluster buffers over some 400 um, and it caps the register clusters at
+# 10 whatever their size is set to. The SDC sets no fanout limit, so this one is lifted
+# again once the tree is built. set_cts_config -skip_nets is not used, since its Tcl
+# stops on a typo in this version.
 set_wire_rc -clock -layer met3
+set skipped_nets 0
+set mixed_nets 0
+set worst_load 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      if {![is_register [$iterm getInst]]} {
+        incr mixed_nets
+      }
+    }
+  }
+  if {[llength $sinks] > 0} {
+    set worst_load [expr {max($worst_load, [share_load $sinks])}]
+  }
+  cts::set_skip_clock_nets $gated
+  incr skipped_nets
+}
+set line [format "gated nets left to their gates: %d (%d non-register sinks), worst estimated load %.1f fF" $skipped_nets $mixed_nets $worst_load]
+puts $report $line
+puts $line
 set_max_fanout 10 [current_design]
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
-  -sink_clustering_size 10 \
-  -sink_clustering_max_diameter 50 \
-  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
-  -macro_clustering_size 8 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 80 \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+  -macro_clustering_size 12 \
   -macro_clustering_max_diameter 100 \
   -repair_clock_nets \
   -apply_ndr none

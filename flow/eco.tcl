@@ -48,7 +48,7 @@ if {$antenna_nets > 0} {
 if {!$needed} {
   puts $report "\nnothing to repair, the routed database is taken as it is"
   close $report
-  write_db $build_dir/6_eco.odb
+  write_db $build_dir/6_eco_raw.odb
   exit
 }
 

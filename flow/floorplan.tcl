@@ -53,7 +53,7 @@ puts $report [format "  utilization         %10.1f %%" [expr {100.0 * ($cell_are
 # Every SRAM pin edge lies on a multiple of 0.68 um in the macro's own frame, and the pin
 # centres 0.19 um above it. An origin at 0.15 um past a multiple of 0.68 um, in x and y, puts
 # the centre of every met3 and met4 pin on a met3 track (offset 0.34 um, pitch 0.68 um) in
-# both R90 and R270.
+# R90, R270 and MXR90.
 proc pin_grid {position direction} {
   set steps [expr {($position - 0.15) / 0.68}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -153,9 +153,13 @@ set column_x(Q1) [macro_origin [expr {$column_x(Q0) + $macro_width + $capture_ga
 set top_y [row_origin [expr {$core_y1 - $macro_height}] down $macro_height down]
 set bottom_y [row_origin $core_y0 up $macro_height up]
 
-# dout1 faces the front end on the C columns and the capture gap on the Q columns
+# dout1 faces the front end on the C columns and the capture gap on the Q columns. The
+# upper row's west macros are mirrored (MXR90, not R270), so that port 0 faces the band as
+# in the other macros of the inner edges. In R270 their port 0 pins lay on the north edge,
+# in router cells that the macro covered by 5.59 of 6.9 um, and all 10 global-route
+# overflows of route-6 were the met2 edges of capacity 0 there.
 set placement {
-  C0 C0 R270 top     C1 C1 R90 top     Q0 Q0 R270 top     Q1 Q1 R90 top
+  C0 C0 MXR90 top    C1 C1 R90 top     Q0 Q0 MXR90 top    Q1 Q1 R90 top
   C3 C0 R270 bottom  C2 C1 R90 bottom  Q2 Q0 R270 bottom  Q3 Q1 R90 bottom
 }
 puts $report "\nMACROS (lower left, um)"

@@ -107,18 +107,16 @@ write_paths $report_dir/global_route_timing_func.rpt
 write_db $build_dir/5_global_route.odb
 
 # Detailed routing takes about an hour on this block, so it starts only from a global
-# route with at most 50 overflow in cells that have tracks (the detailed router clears such
-# local overflow; usage is 32 %), and with timing that the ECO stage can close on extracted
+# route with no overflow, and with timing that the ECO stage can close on extracted
 # parasitics: setup within 1 ns and 10 ns of TNS at ss, hold within 0.1 ns. Route-2 was
 # rejected at -0.654 ns over hundreds of endpoints; after the full route here, route-4
-# missed setup by 0.885 ns on 12 endpoints only (TNS -4.6 ns). Overflow at macro pins
-# in cells with no track is reported and listed as open, since no route can clear it. The
-# database is written first, so that the figures can be read from it either way.
+# missed setup by 0.885 ns on 12 endpoints only (TNS -4.6 ns). The database is written
+# first, so that the figures can be read from it either way.
 lassign [dict get $func ss] setup_ss hold_ss
 lassign [dict get $func ff] setup_ff hold_ff
 set tns_ss [sta::total_negative_slack -corner ss -max]
 close $report
-if {$open_overflow > 50 || $setup_ss < -1.0 || $tns_ss < -10.0 || min($hold_ss, $hold_ff) < -0.1} {
+if {$open_overflow + $closed_overflow > 0 || $setup_ss < -1.0 || $tns_ss < -10.0 || min($hold_ss, $hold_ff) < -0.1} {
   file rename -force $build_dir/5_global_route.odb $build_dir/5_global_route.rejected.odb
-  error "no detailed route: overflow $open_overflow in cells with tracks, setup $setup_ss ns (TNS $tns_ss ns), hold [expr {min($hold_ss, $hold_ff)}] ns"
+  error "no detailed route: overflow $open_overflow in cells with tracks and $closed_overflow in cells with none, setup $setup_ss ns (TNS $tns_ss ns), hold [expr {min($hold_ss, $hold_ff)}] ns"
 }

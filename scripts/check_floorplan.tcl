@@ -53,7 +53,7 @@ check {abs($start_utilization - 45.0) < 0.5} [format "starting utilization %.2f 
 
 # MACROS
 set planned {
-  station 0 R270 top    1 station 1 R90 top    2 queue 0 R270 top    3 queue 1 R90 top    4
+  station 0 MXR90 top   1 station 1 R90 top    2 queue 0 MXR90 top   3 queue 1 R90 top    4
   station 3 R270 bottom 1 station 2 R90 bottom 2 queue 2 R270 bottom 3 queue 3 R90 bottom 4
 }
 set macros {}
