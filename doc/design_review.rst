@@ -142,3 +142,55 @@ Second review
      - 1/beta is unsigned 4.12. A negative slope gives 0 and a quotient of 16 or more gives
        0xFFFF, both with the ``range`` flag and the pass flag clear.
      - ``fitrange``
+
+Review of the mirrored macros
+-----------------------------
+
+The change of C0 and Q0 from R270 to MXR90 (plan, Floorplan) was reviewed in the same way, with
+the requirements, the plan, the floorplan scripts and the floorplan databases before and after
+it. No serious fault was found. Pin sides, the met3 track grid (984 of 984 pins), the router
+cells at the edges, the halo and row cut, the power grid over the macros and the floorplan check
+were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The plan put the upper row at 1413.87 um with a band of 688.5 um and an upper band edge
+       covering 0.63 um of its router cell, while the floorplan report gives 1413.19 um,
+       687.8 um and 1.31 um. At 0.63 um the north edge would cover 6.27 um.
+     - minor
+     - The plan's figures follow the floorplan report.
+     - floorplan report of route-10
+   * - M2
+     - The plan said that port 0 faces the band. addr0[0] and addr0[1] stay on the west face,
+       and C2 and Q3 have port 1, not port 0, on their band edges.
+     - minor
+     - The plan names the pins that face the band and the macros they match.
+     - floorplan check (orientation, dout1 side)
+   * - M3
+     - MXR90 puts csb1 and addr1[2] to addr1[6] into the same north-edge router cells, and C1
+       and Q1 have pins there with no overflow, so capacity alone does not explain the
+       overflows at port 0.
+     - minor
+     - The plan rests the change on the trial's zero overflow and names the pins where the
+       overflows stood.
+     - global-route gate (no detailed route with any overflow), route-10
+   * - M4
+     - The tree stage aims a buffer for a north-face SRAM input 12 um past the core's top edge,
+       and the legalizer moves it into a side gap, 81 to 111 um from its pin for 10 of the 12
+       north-face inputs of C0 and Q0 (152 to 203 um in R270, and C1 and Q1 already so).
+     - minor
+     - None in this run: the input slew and antenna checks judge those nets.
+     - own clock check (SRAM input slew), sign-off antennas
+   * - M5
+     - The README and the overflow row still called the planned orientation R270.
+     - minor
+     - Both follow the plan once a routed run has the change.
+     - route-10 record

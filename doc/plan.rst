@@ -501,7 +501,7 @@ for the event bus and the pin escapes. The macros therefore stand rotated (416.5
    north: seeds, above the capture gap between Q0 and Q1
    +---+------+----------+------+---------+------+-------+------+----------+
    |   |  C0  | front    |  C1  | station |  Q0  |capture|  Q1  |          |
-   |   | R270 | ends     | R90  |   gap   | R270 |  gap  | R90  |          |
+   |   |MXR90 | ends     | R90  |   gap   |MXR90 |  gap  | R90  |          |
    |   +------+          +------+         +------+       +------+  east    |
    |   middle band: hit and event-bus inputs, event bus stages, seed unit, |
    |   fit lanes, solver, divider, threshold                      strip    |
@@ -523,7 +523,7 @@ for the event bus and the pin escapes. The macros therefore stand rotated (416.5
      - rows for the port 0 registers of C0 and C3, whose din0 and dout0 face west
    * - C0, C3
      - 416.5
-     - R270, dout1 toward the front ends
+     - MXR90 (C0) and R270 (C3), dout1 toward the front ends
    * - front-end strip
      - 467
      - the four front ends; half empty at 520 um in the first global route
@@ -535,7 +535,7 @@ for the event bus and the pin escapes. The macros therefore stand rotated (416.5
      - queue writes and ring accesses from the front ends, the heaviest vertical traffic
    * - Q0, Q2
      - 416.5
-     - R270, dout1 toward the capture gap
+     - MXR90 (Q0) and R270 (Q2), dout1 toward the capture gap
    * - capture gap
      - 204
      - queue read data registers, and the read data running to the lanes
@@ -546,7 +546,7 @@ for the event bus and the pin escapes. The macros therefore stand rotated (416.5
      - 478
      - trigger output and event bus out
 
-The macro rows sit at 42.31 um and 1413.87 um, which leaves a middle band of 688.5 um. The channel
+The macro rows sit at 42.31 um and 1413.19 um, which leaves a middle band of 687.8 um. The channel
 widths come from the congestion map of the first global route, where the station and capture
 gaps carried the heaviest vertical traffic at 150 and 100 um while the front-end strip stayed
 half empty. Every macro origin lies 0.15 um past a multiple of 0.68 um, which puts the centre of
@@ -554,10 +554,20 @@ every met3 and met4 signal pin on a met3 track (984 of 984 pins). Each column is
 whole met3 pitches so that both side edges of its macros leave as much of their 6.9 um
 global-route cells free as they can. Each row is moved the same way until the edge that faces the
 middle band covers as close to 0.8 um of its router cell as it can (0.91 um for the lower row,
-0.63 um for the upper): after the first clock tree, the lower row's top edge at 45.03 um covered
+1.31 um for the upper): after the first clock tree, the lower row's top edge at 45.03 um covered
 3.6 um of its cells, which kept half their tracks while every pin on that edge counted in them,
 and global route overflowed there. Rows are cut round each macro with a 10 um halo, and row
 pieces under 14 um are dropped.
+
+C0 and Q0 stand in MXR90, which is R270 mirrored north to south, where the architecture's
+Floorplan section draws R270 for the whole west column. They are then the east-west mirrors of
+C1 and Q1: clk0, csb0, web0 and addr0[2] to addr0[8] face the middle band, as on C1, Q1, C3 and
+Q2, and csb1 and addr1[2] to addr1[6] take the north edge, as on C1 and Q1. In R270 port 0 lay on
+the north edge, in router cells that the macro covers by 5.59 of their 6.9 um, and all 10
+global-route overflows of route-6 to route-9 stood at those pins (among them Q0's clk0 and csb0,
+1.4 um apart). A trial from the floorplan on with the mirror gave no overflow. The mirror keeps
+dout1 on the east side and din0 and dout0 on the west side, and every signal pin stays on a met3
+track.
 
 Pins and event bus
 ~~~~~~~~~~~~~~~~~~
