@@ -445,6 +445,86 @@ foreach net [$block getNets] {
 detailed_placement
 puts $report "leaf buffers whose registers span more than 120 um, cloned: $split_leaves, copies: $leaf_copies"
 
+# BRANCH SLEW
+# With clkbuf_16 cluster buffers, an H-tree end that drives ten of them over some 200 um
+# reaches 0.40 ns of slew at ss and 0.27 ns at tt at their inputs, and 402 tree-buffer inputs
+# stood above 0.15 ns at tt in tree trial 3. A clock buffer whose buffer or gate sinks see more
+# than 0.20 ns at ss (about 0.13 ns at tt) is therefore cloned, on the same input net: its
+# sinks are halved along the longer side, and each half gets one of the two drivers a third
+# of the way from the buffer's place to the half's centre, so that the parent net stays
+# short. A split adds a load to the parent net, so the rounds climb the tree.
+proc input_slew {iterm scene} {
+  set pin [sta::find_pin [pin_name $iterm]]
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach rise_fall {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $rise_fall [list $scene] max 0 4])}]
+    }
+  }
+  return $slew
+}
+set scene [sta::find_scene ss]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set split_branches 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        if {![is_register [$iterm getInst]] && [input_slew $iterm $scene] > 0.20} {
+          set slow 1
+        }
+      }
+    }
+    if {!$slow || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [pin_span $sinks] dx dy
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm [expr {$axis == 1 ? $x : $y}]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set input [[$buffer findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_branch_$round]
+    set output [odb::dbNet_create $block [$net getName]_branch_$round]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $output
+    foreach entry [lrange $sorted $half end] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach {inst share} [list $buffer [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+      lassign [pin_span [lmap entry $share {lindex $entry 0}]] dx dy xs ys
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      $inst setLocation [expr {round((2 * $buffer_x + $x) / 3)}] [expr {round((2 * $buffer_y + $y) / 3)}]
+    }
+    $copy setPlacementStatus PLACED
+    incr split_branches
+  }
+  detailed_placement
+  puts $report "clock buffers with buffer or gate sinks above 0.20 ns of slew at ss, cloned in round $round: $split_branches"
+  if {$split_branches == 0} {
+    break
+  }
+}
+
 # SINK SLEW
 # The tree builder hangs a few registers straight on branch nets of up to 700 um, whose far
 # ends reach 0.3 ns of slew at ss and up to 0.21 ns at tt, against the 0.15 ns that sign-off
