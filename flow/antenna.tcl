@@ -17,8 +17,12 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 # ratio is the metal area over the gate area that it charges, so here the violating gate
 # gets a larger drive of its own family, with gate area enough for the reported ratio
 # times a margin for the new route of its net. Only the nets of the resized cells are
-# routed again; up to three rounds are run, and the last check is reported.
+# routed again; up to three rounds are run, and the last check is reported. A gate whose
+# family has no larger drive gets a diode beside it instead (route-10: a buf_16 at 476.84
+# against 400 on met3), since the diffusion raises the allowed ratio.
 set margin 1.5
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
 
 # Gate area of each input pin, from the cell library's LEF
 set gate_area {}
@@ -137,7 +141,12 @@ for {set round 0} {1} {incr round} {
       set choice $next
     }
     if {$choice eq $master} {
-      puts $report "  $gate ($net, $layer $ratio against $limit): [$master getName] has no larger drive, left"
+      set diode [odb::dbInst_create $block $diode_master antenna_diode_[incr diodes]]
+      [$diode findITerm DIODE] connect [[$inst findITerm $pin] getNet]
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      puts $report "  $gate ($net, $layer $ratio against $limit): [$master getName] has no larger drive, [$diode getName] placed beside it"
+      lappend changed $diode
       continue
     }
     set new_ratio [expr {$ratio * [dict get $gate_area [$master getName]/$pin] / [dict get $gate_area [$choice getName]/$pin]}]
@@ -150,7 +159,7 @@ for {set round 0} {1} {incr round} {
   }
   if {[llength $changed] == 0} {
     global_route -end_incremental -allow_congestion
-    puts $report "no violating gate can be given a larger gate area"
+    puts $report "no violating gate can be given a larger gate area or a diode"
     break
   }
 
@@ -187,6 +196,6 @@ puts $report "router violations after this stage's last route: $markers"
 # final timing views (flow/timing_views.tcl) and by sign-off. An extraction in this session,
 # after the detailed route, ended in a crash of the tool (signal 11 after its extraction of
 # all 95,976 nets), so none is run here.
-puts $report "resized cells: [dict size $resized_cells] ([join [dict keys $resized_cells] {, }])"
+puts $report "resized cells: [dict size $resized_cells] ([join [dict keys $resized_cells] {, }]), diodes placed: $diodes"
 close $report
 write_db $build_dir/6_antenna_raw.odb
