@@ -377,6 +377,49 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 0 (router), 0 (routing check), 0 (DRC)
      - 1.20
      - route-9.rst
+   * - route-10 (tree)
+     - station 0 and queue 0 in MXR90; gates drive their registers directly, clkbuf_16 clusters;
+       placement, scan and tree by ``make all``
+     - +0.791
+     - 0
+     - +0.100
+     - 3.327
+     - 
+     - 
+     - 
+     - route-10.rst
+   * - route-10 (global route)
+     - global route and its repair; stopped once by the zero-overflow gate, run again with
+       macro-edge cells counted apart
+     - +0.012
+     - 0
+     - +0.091
+     - 
+     - 0, then 7 (macro-edge cells)
+     - 
+     - 
+     - route-10.rst
+   * - route-10 (routed)
+     - detailed route to iteration 5, SRAM pin access repair (flow's own timing)
+     - +0.491
+     - 0
+     - +0.058
+     - 
+     - 
+     - 195 (router), 1 at the SRAM edges after the repair
+     - 
+     - route-10.rst
+   * - route-10 (finished)
+     - ECO, antenna stage with its diode fallback, pin access repairs, finish, GDS and the flow's
+       views (``make all``); own clock check by hand, no ``make signoff``
+     - +0.137
+     - 0
+     - +0.055
+     - 
+     - 
+     - 0 (router), DRC not run
+     - 1.01
+     - route-10.rst
    * - tree trials 1
      - the tree stage alone on route-6's stitched database, three changes to the tree (scratch, not
        routed); best: clk mean 4.490 ns at ss, spread 1.088 ns

@@ -22,7 +22,29 @@ Setup and hold are met in both modes at every corner (setup +0.058 ns, hold +0.0
 routing, antenna, DRC, LVS, electrical, rtl and equivalence checks pass. The RTL was frozen at
 `d57dd19` and changed once since, at `bc00b48`, for the rtl check (doc/plan.rst, RTL freeze).
 
-The project's own clock check still fails, so `make signoff` ends in `FAIL: check-clocks`.
+The flow has moved on since the release. Run route-10 builds the block by `make all` from the
+floorplan on, with the files of commit `92e197a`: the upper row's
+west macros mirrored (MXR90) so that their port 0 pins face the band, a flatter clock tree whose
+gates drive their registers directly, a detailed-route gate that stops on any overflow outside
+the macro-edge cells, and a diode in the antenna stage where no larger drive exists
+(runs/route-10.rst). It reaches the finished, filled block and GDS with the flow's own figures
+below, but neither `make signoff` nor the own checks other than the floorplan and clock checks
+have run on it,
+so route-10 is not signed off, and release 1.0 stays the signed-off block.
+
+| figure (route-10, flow's own) | route-10 | route-9 |
+|---|---|---|
+| global-route overflow, first route after the tree | 0 | 10 |
+| global-route overflow, end of the repair stage | 7, each one in a macro-edge cell | 11 |
+| clk insertion delay at ss after the tree, mean and spread | 4.482 ns, 0.663 ns | 5.117 ns, 0.977 ns |
+| routed timing (extracted), setup at ss and hold at ff | +0.137 ns, +0.055 ns | +0.058 ns, +0.068 ns |
+| router markers at the end, antenna nets (flow's check) | 0, 0 | 0, 0 |
+| standard cells without fill and taps | 115,160 (1,009,647 um2) | 125,960 (1,203,973 um2) |
+| routed clk insertion delay at ss, mean and spread (own clock check) | 4.303 ns, 0.815 ns | 4.941 ns, 1.256 ns |
+| own clock check at ss and tt | fails: one input port register at +0.438 ns, SRAM input slew 0.541 ns, 338 tree pins above 150 ps at tt | fails: port registers up to +0.509 ns, two SRAM clock pins, 213 tree pins |
+
+For route-9, the project's own clock check still fails, so its `make signoff` ends in
+`FAIL: check-clocks`.
 Port registers stand up to 0.509 ns from the clock mean at ss against 0.3 ns, two SRAM clock
 pins are off their registers by +0.456 and -0.341 ns, and 213 tree pins are above 150 ps at tt.
 The clock tree's aim, the global-route overflow gate, the router's own result at the SRAM pins
@@ -33,8 +55,9 @@ and the CI time stay open too, each with its figure in signoff/pending.
 Every figure in this table comes from run route-9 (the files of commit `ba023f3`), its stage
 reports (runs/route-9/reports.txt), its `make signoff` run (runs/route-9/signoff_log.txt,
 runs/signoff.csv) and the own checks in it, unless the run column says otherwise. Route-9 keeps
-route-8's routes and ECO and route-6's placement, tree and global route. The commits after
-`ba023f3` change the pending rows, the records and the documents only. runs/runs.rst has the
+route-8's routes and ECO and route-6's placement, tree and global route. The commits from
+`ba023f3` to `1ee259b` change the pending rows, the records and the documents only, and the later
+ones change the flow for route-10, whose figures stand in the table under the status. runs/runs.rst has the
 table of runs.
 
 | target | specification | measured | run |
@@ -94,8 +117,8 @@ for 4.0 minutes). Placement of 80,000 instances bounds it, so the 20-minute aim 
 A clean run on `79dc559`, with the changed SRAM abstract and the reference's early sign-off
 beside placement, passed in 40.7 minutes beside the sign-off run's DRC (placement 30.6 minutes),
 one on `d7b183b` in 36.7 minutes beside route-7's global-route repair, one on `3103352` in
-40.6 minutes beside its sign-off run, one on `a319d56` in 34.7 minutes, and one on `4d2c495` in 38.1 minutes beside
-trials of the tree stage.
+40.6 minutes beside its sign-off run, one on `a319d56` in 34.7 minutes, one on `4d2c495` in 38.1 minutes beside
+trials of the tree stage, and one on `6f14c66` in 44.5 minutes at low priority beside route-10's ECO.
 
 Other targets:
 
@@ -147,7 +170,7 @@ Closed:
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup
   with its scope stated (runs/ihp-reference.rst), and the IHP reference's netlist checks;
 - every stage of the flow from synthesis through the ECO, the antenna stage, fill and GDS, run by
-  `make` on the block (route-6 to route-9);
+  `make` on the block (route-6 to route-10);
 - sign-off: SIGNOFF PASS from `make signoff` and from `signoff run --release` on route-9
   (runs/route-9.rst), with routed timing met in both modes at every corner, no antenna
   violation, and the routing, DRC, LVS, electrical, IR-drop, rtl, equivalence, gate simulation
@@ -160,21 +183,23 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-- the own clock check fails at ss and tt on port registers (up to +0.509 ns against its 0.3 ns),
-  two SRAM clock pins, and 213 tree pins above 150 ps at tt, behind leaves that stand 450 to
-  1,084 um from their H-tree buffers;
-- the clock tree misses its aim: insertion delay 4.94 ns routed at ss and spread 1.25 ns
-  (route-9, the tree of route-6), against about half of route-5's 5.88 ns and 0.5 ns; trials of
-  the tree stage alone reach a mean of 4.49 ns with every port register within 0.3 ns of the
-  mean on estimated parasitics, but no routed run has them yet (runs/tree-trials-1.rst);
-- the global route after the tree leaves 10 overflow, and the gate lets up to 50 through; all
-  10 are at port-0 pins on the upper SRAM row's north edges, in router cells that the macros
-  cover by 5.59 of 6.9 um; a trial with those two macros mirrored (MXR90) routes with no
-  overflow at the global route, but departs from the planned R270 and is not routed in detail
-  (runs/groute-trials-1.rst);
-- the router itself still leaves its met4 detours at the SRAM pin stubs (198 after the routing
-  stage), which the repair stage removes; R11 holds for the repaired route only;
-- CI takes 37 to 46 minutes, over the 20-minute aim; placement bounds it, and more threads do
+- route-10, the block that the present flow builds, has not been through `make signoff`; the
+  next full run decides it;
+- the own clock check fails on route-10 at ss on one input port register (+0.438 ns from the
+  mean against 0.3 ns) and on the SRAM input slew (0.541 ns against 0.5 ns), and at tt on 338
+  tree pins above 150 ps (route-9: port registers up to +0.509 ns, two SRAM clock pins, 213 tree
+  pins);
+- the clock tree misses its aim: route-10's tree has a mean of 4.482 ns and a spread of 0.663 ns
+  at ss after the tree (route-6: 5.117 and 0.977 ns), against about 3.0 ns and 0.5 ns; halving
+  the delay needs a wider distribution than the tree builder's binary H-tree
+  (runs/tree-trials-1.rst, runs/route-10.rst);
+- the global route: route-10 starts with no overflow, but its repair stage ends with 7 overflows
+  of one each, at port 1 pins on the upper row's north edges, which the macros cover by 5.59 of
+  6.9 um; the detailed-route gate lists these and stops on any other overflow, so it is not
+  zero;
+- the router itself still leaves its met4 detours at the SRAM pin stubs (192 after route-10's
+  routing stage), which the repair stage removes; R11 holds for the repaired route only;
+- CI takes 35 to 46 minutes, over the 20-minute aim; placement bounds it, and more threads do
   not (26.8 minutes at 8 threads against 29.6 at 4).
 
 Not checked: DRC density (the flow places no fill metal), and the inside of the SRAMs, which the
