@@ -143,7 +143,10 @@ What was not run
 ----------------
 
 ``make signoff`` has not run on route-10, so the sign-off checks (DRC, LVS, the slack check
-with its OCV, port budgets, electrical, IR drop and the rest) and the own checks other than the
-clock check and the floorplan check are not known for this block. CI passed on ``6f14c66`` in
+with its OCV, port budgets, electrical, IR drop and the rest) and the four-state, views and IHP
+checks are not known for this block. The own checks that were run on it pass, apart from the
+clock check above: the floorplan check (69 items), utilization (45.0 % starting, 52.0 % final),
+the scan flush on the routed netlist (8 chains, 2,467 shifts) and the stream match (1,400
+trigger words over 2,799 cycles), each by its make target. CI passed on ``6f14c66`` in
 44.5 minutes at low priority beside the ECO, and ``signoff run --early`` passed on the stitched
 database (5 checks). The two trial trees were not routed.

@@ -28,8 +28,8 @@ west macros mirrored (MXR90) so that their port 0 pins face the band, a flatter 
 gates drive their registers directly, a detailed-route gate that stops on any overflow outside
 the macro-edge cells, and a diode in the antenna stage where no larger drive exists
 (runs/route-10.rst). It reaches the finished, filled block and GDS with the flow's own figures
-below, but neither `make signoff` nor the own checks other than the floorplan and clock checks
-have run on it,
+below, and its floorplan, utilization, scan flush and stream match checks pass (clock check
+below), but `make signoff` has not run on it,
 so route-10 is not signed off, and release 1.0 stays the signed-off block.
 
 | figure (route-10, flow's own) | route-10 | route-9 |
@@ -41,6 +41,8 @@ so route-10 is not signed off, and release 1.0 stays the signed-off block.
 | router markers at the end, antenna nets (flow's check) | 0, 0 | 0, 0 |
 | standard cells without fill and taps | 115,160 (1,009,647 um2) | 125,960 (1,203,973 um2) |
 | routed clk insertion delay at ss, mean and spread (own clock check) | 4.303 ns, 0.815 ns | 4.941 ns, 1.256 ns |
+| scan flush and stream match on the routed netlist | pass: 8 chains, 2,467 shifts; 1,400 words over 2,799 cycles | the same |
+| utilization, starting and final | 45.0 %, 52.0 % | 45.0 %, 55.0 % |
 | own clock check at ss and tt | fails: one input port register at +0.438 ns, SRAM input slew 0.541 ns, 338 tree pins above 150 ps at tt | fails: port registers up to +0.509 ns, two SRAM clock pins, 213 tree pins |
 
 For route-9, the project's own clock check still fails, so its `make signoff` ends in
