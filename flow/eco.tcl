@@ -351,88 +351,176 @@ for {set round 1} {1} {incr round} {
   eco_detailed_route $report
 }
 
-# SLEW ON THIS STAGE'S OWN ROUTES
+# LATE ROUNDS ON THIS STAGE'S OWN ROUTES
 # The buffers of repair_design and the antenna diodes come after the drive sizing above,
-# which read the routing stage's parasitics. In route-7 sign-off found 16 pins above 1 ns
-# at ss, all on nets that this stage had built or loaded with diodes. The routes are
-# extracted again at ss, and the drivers of pins above 0.95 ns get a larger drive, with
-# their nets routed again.
+# which read the routing stage's parasitics, and the setup repair above timed the new
+# nets with no wire. In route-7 sign-off found 16 pins above 1 ns at ss, all on nets that
+# this stage had built or loaded with diodes; in route-11 the ECO reported +0.374 ns on
+# its estimates and the finish stage's extraction found -0.057 ns. Each round therefore
+# extracts the routes at ss and times them in functional operation. It ends the stage
+# when setup is at least 0.03 ns and no pin is above 0.95 ns; otherwise it repairs setup
+# by sizing on that extraction, sizes the drivers of slow pins, buffers the slow nets
+# whose drivers have no larger drive, isolates slow SRAM inputs, legalizes the new and
+# resized cells and routes their nets again. Three rounds repair at most, and the fourth
+# extraction gives this stage's closing figures.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 define_process_corner -ext_model_index 0 ss
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/6_eco_sizing_ss.spef
-read_sdc constraints/puffin_tof_func.sdc
-read_spef -corner ss $build_dir/6_eco_sizing_ss.spef
-global_route -start_incremental
-lassign [snapshot] instances_before nets_before
-set late_nets {}
-set late_sized [upsize_slow_drivers 0.95 3 $report_dir/eco_slew_final.rpt]
-
-# A driver with no larger drive of its family (an sdfxtp_4 on a scan net of 1 mm in route-7)
-# gets a buf_12 at the centre of its loads, which then drives them, and further buf_12
-# repeaters at most 300 um apart on the way from the driver. In route-10 a single buffer
-# beside a buf_16 left 660 um of wire to 32 scan-enable pins (1.302 ns at ss), and in
-# route-11 a single buffer at the centre left 1.29 mm of wire to a buf_16 (1.100 ns at the
-# buffer's input) and put 0.28 ns of wire and 0.75 ns of buffer on a setup path.
-set late_buffered 0
-set late_repeaters 0
 set dbu [$block getDbUnitsPerMicron]
-set span [expr {300 * $dbu}]
-foreach name [slow_pin_names 0.95 $report_dir/eco_slew_final.rpt] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [dict exists $late_nets [get_full_name $net]]} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [next_drive [$inst getMaster]] ne ""} {
-    continue
-  }
-  dict set late_nets [get_full_name $net] 1
-  set driver_iterm [$inst findITerm [lindex [split [get_full_name $driver] /] end]]
-  lassign [$driver_iterm getAvgXY] found driver_x driver_y
-  set xs {}
-  set ys {}
-  foreach iterm [[$driver_iterm getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found load_x load_y
-      lappend xs $load_x
-      lappend ys $load_y
+
+# Placement boxes of the macros with their halo of 10 um from the floorplan, and a little
+# more for the row cuts
+proc macro_boxes {block margin} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  set steps [expr {max(1, int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($span))))}]
-  incr late_buffered
-  set feed [get_full_name $net]
-  for {set step $steps} {$step >= 1} {incr step -1} {
-    set place_x [expr {$driver_x + ($x - $driver_x) * $step / double($steps)}]
-    set place_y [expr {$driver_y + ($y - $driver_y) * $step / double($steps)}]
-    set prefix eco_slew_${late_buffered}_${step}_
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $feed \
-      -location [list [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}]] \
-      -buffer_name eco_slew_buffer_${late_buffered}_${step}_ -net_name $prefix
-    set feed [get_full_name [get_nets -of_objects [get_pins eco_slew_buffer_${late_buffered}_${step}_*/A]]]
-    if {$step < $steps} {
-      incr late_repeaters
-    }
-  }
+  return $boxes
 }
-set late_isolated [isolate_sram_inputs 0.45 eco_sram_late]
-set_max_transition 1.0 [current_design]
-puts $report "drivers given a larger drive for slew above 0.95 ns at ss on this stage's routes: $late_sized, buffered at the centre of their loads: $late_buffered, with $late_repeaters repeaters on the way"
-puts $report "SRAM inputs above 0.45 ns at ss on this stage's routes, given a buffer of their own: $late_isolated"
-if {$late_sized + $late_buffered + $late_isolated > 0} {
+
+# A point inside a macro's box moves to the nearest edge of that box that lies in the
+# core, where the legalizer would otherwise take it, so that the chain's spacing is known
+# before the buffers go in
+proc outside_macros {x y boxes core} {
+  lassign $core cxl cyl cxh cyh
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+      set moves {}
+      foreach move [list [list [expr {$x - $xl}] $xl $y] [list [expr {$xh - $x}] $xh $y] \
+          [list [expr {$y - $yl}] $x $yl] [list [expr {$yh - $y}] $x $yh]] {
+        lassign $move distance mx my
+        if {$mx >= $cxl && $mx <= $cxh && $my >= $cyl && $my <= $cyh} {
+          lappend moves $move
+        }
+      }
+      if {$moves ne {}} {
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# LATE BUFFERS
+# A slow net whose driver has no larger drive of its family gets a chain of buf_12: the
+# last at the centre of the loads, which then drives them, and repeaters on the straight
+# line from the driver at most SPAN apart. A driver that is not itself a buffer of drive 8
+# or more (an sdfxtp_4, for instance) gets the first buf_12 beside it. In route-12, with a
+# span of 300 um and no such rule, four sdfxtp_4 drove 450 um of wire round an SRAM to a
+# single buffer, whose input reached 0.74 to 1.03 ns at ss; a buf_12 or buf_16 drove the
+# same distance to 0.43 to 0.52 ns. A position inside a macro's box moves to its nearest
+# edge, and a repeater within 100 um of the one before it or of the last is left out: in
+# route-12 the legalizer moved a repeater 200 um back to 41 um from its buf_16 driver, and
+# the worst setup path (-0.022 ns) passed it as a third buffer. Returns the number of nets
+# buffered and of repeaters, and writes each chain to the report.
+proc late_buffers {names round span report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes $block [expr {12 * $dbu}]]
+  set core_box [$block getCoreArea]
+  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+  set min_gap [expr {100 * $dbu}]
+  set buffered 0
+  set repeaters 0
+
+  # The drivers are found before any buffer goes in, since a slow input and its slow
+  # driver name the same net, which the first chain renames
+  set drivers {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [next_drive [$inst getMaster]] ne ""} {
+      continue
+    }
+    dict set drivers [get_full_name $driver] $inst
+  }
+  dict for {driver_name inst} $drivers {
+    set driver [get_pins $driver_name]
+    set net [get_nets -of_objects $driver]
+    set master [[$inst getMaster] getName]
+    set driver_iterm [$inst findITerm [lindex [split [get_full_name $driver] /] end]]
+    lassign [$driver_iterm getAvgXY] found driver_x driver_y
+    set xs {}
+    set ys {}
+    foreach iterm [[$driver_iterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set loads [llength $xs]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double($loads)}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double($loads)}]
+    lassign [outside_macros $centre_x $centre_y $boxes $core] target_x target_y
+
+    # Positions from the driver to the centre
+    set points {}
+    set from_x $driver_x
+    set from_y $driver_y
+    set distance [expr {abs($target_x - $from_x) + abs($target_y - $from_y)}]
+    if {![regexp {__(buf|clkbuf|bufbuf)_(8|12|16)$} $master] && $distance >= $min_gap} {
+      lappend points [list $driver_x $driver_y]
+    }
+    set steps [expr {max(1, int(ceil($distance / double($span))))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      lassign [outside_macros [expr {$from_x + ($target_x - $from_x) * $step / double($steps)}] \
+        [expr {$from_y + ($target_y - $from_y) * $step / double($steps)}] $boxes $core] x y
+      lassign [lindex [concat [list [list $from_x $from_y]] $points] end] last_x last_y
+      if {abs($x - $last_x) + abs($y - $last_y) < $min_gap ||
+          abs($x - $target_x) + abs($y - $target_y) < $min_gap} {
+        continue
+      }
+      lappend points [list $x $y]
+    }
+    lappend points [list $target_x $target_y]
+
+    # The buffer at the centre goes in first and takes the loads; each further one goes
+    # between the driver and the buffer after it
+    incr buffered
+    set feed [get_full_name $net]
+    set placed {}
+    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $points $index] x y
+      set prefix eco_slew_${round}_${buffered}_[expr {$index + 1}]_
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net $feed \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_buffer_${round}_${buffered}_[expr {$index + 1}]_ -net_name $prefix
+      set buffer_pin [get_pins eco_slew_buffer_${round}_${buffered}_[expr {$index + 1}]_*/A]
+      set feed [get_full_name [get_nets -of_objects $buffer_pin]]
+      dict set ::late_intended [get_full_name [get_cells -of_objects $buffer_pin]] [list $x $y]
+      set placed [linsert $placed 0 [format "(%.0f, %.0f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    }
+    incr repeaters [expr {[llength $points] - 1}]
+    puts $report [format "  %s (%s, %d loads, %.0f um from the centre of its loads): buf_12 at %s" \
+      [get_full_name $driver] $master $loads [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}] \
+      [join $placed ", "]]
+  }
+  return [list $buffered $repeaters]
+}
+
+# New and resized cells are legalized with the others locked, and each net whose pins
+# changed or whose cells moved or changed loses its wires; returns the number of nets
+proc legalize_changes {instances_before nets_before} {
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $instances_before $name] && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
@@ -466,70 +554,51 @@ if {$late_sized + $late_buffered + $late_isolated > 0} {
       }
     }
   }
-  puts $report "nets routed again after that sizing: $touched"
-  global_route -end_incremental -allow_congestion -verbose
-  eco_detailed_route $report
-  puts $report "antenna check after that route: [check_antennas -report_file $report_dir/eco_antennas_final.rpt] violating nets"
-} else {
-  global_route -end_incremental -allow_congestion
+  return $touched
 }
-global_connect
 
-# SETUP ON THIS STAGE'S OWN ROUTES
-# The late slew buffers come after the setup repair above. In route-11 the ECO timed their
-# nets on estimates and reported +0.374 ns, and the finish stage's extraction found -0.057 ns
-# on a path through one of them. The routes are extracted again at ss, and a miss gets a
-# sizing-only repair, with the changed nets routed again.
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/6_eco_setup_ss.spef
-read_sdc constraints/puffin_tof_func.sdc
-read_spef -corner ss $build_dir/6_eco_setup_ss.spef
-set late_setup [sta::worst_slack -corner ss -max]
-puts $report [format "func setup at ss on this stage's routes: %.3f ns" $late_setup]
-if {$late_setup < 0.02} {
+set span [expr {450 * $dbu}]
+set ::late_intended {}
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/6_eco_late_ss.spef
+  read_sdc constraints/puffin_tof_func.sdc
+  read_spef -corner ss $build_dir/6_eco_late_ss.spef
+  set late_setup [sta::worst_slack -corner ss -max]
+  set slow [slow_pin_names 0.95 $report_dir/eco_slew_late_$round.rpt]
+  set_max_transition 1.0 [current_design]
+  puts $report [format "late round %d, this stage's routes extracted at ss: func setup %.3f ns, pins above 0.95 ns: %d" \
+    $round $late_setup [llength $slow]]
+  if {($late_setup >= 0.03 && [llength $slow] == 0) || $round > 3} {
+    break
+  }
   global_route -start_incremental
   lassign [snapshot] instances_before nets_before
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name] && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
+  if {$late_setup < 0.03} {
+    repair_timing -setup -setup_margin 0.06 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+    puts $report [format "  setup repair by sizing: func setup %.3f ns at ss" [sta::worst_slack -corner ss -max]]
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  set late_sized [upsize_slow_drivers 0.95 3 $report_dir/eco_slew_late_${round}_sizing.rpt]
+  lassign [late_buffers [slow_pin_names 0.95 $report_dir/eco_slew_late_${round}_buffers.rpt] $round $span $report] \
+    late_buffered late_repeaters
+  set late_isolated [isolate_sram_inputs 0.45 eco_sram_late_$round]
+  set_max_transition 1.0 [current_design]
+  puts $report "  drivers given a larger drive: $late_sized, nets buffered: $late_buffered, with $late_repeaters repeaters, SRAM inputs given a buffer of their own: $late_isolated"
+  set touched [legalize_changes $instances_before $nets_before]
+  set moved 0.0
+  dict for {name point} $::late_intended {
+    lassign $point x y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
   }
-  check_placement -verbose
-  lassign [snapshot] instances_after nets_after
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {$changed || ![dict exists $instances_before $inst_name] ||
-          [dict get $instances_before $inst_name] ne [dict get $instances_after $inst_name]} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-        break
-      }
-    }
-  }
-  puts $report "nets routed again after the setup repair: $touched"
+  set ::late_intended {}
+  puts $report [format "  nets routed again: %d; largest move of a late buffer in legalization: %.0f um" $touched [expr {$moved / $dbu}]]
   global_route -end_incremental -allow_congestion -verbose
   eco_detailed_route $report
-  puts $report "antenna check after that route: [check_antennas -report_file $report_dir/eco_antennas_setup.rpt] violating nets"
-  global_connect
+  puts $report "  antenna check after that route: [check_antennas -report_file $report_dir/eco_antennas_late_$round.rpt] violating nets"
 }
+global_connect
 
 set markers 0
 if {[file exists $report_dir/eco_drc.rpt]} {
@@ -538,9 +607,11 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   close $channel
 }
 puts $report "router violations: $markers"
-puts $report "\nAFTER THE ECO (extracted parasitics, estimates on the changed nets)"
+puts $report "\nAFTER THE ECO (ss: this stage's last extraction; ff: the routing stage's, with no wire on the nets that this stage changed)"
 foreach mode {func shift} {
   read_sdc constraints/puffin_tof_$mode.sdc
+  read_spef -corner ss $build_dir/6_eco_late_ss.spef
+  read_spef -corner ff $build_dir/6_route_ff.spef
   report_corners $report $mode
 }
 close $report
