@@ -107,7 +107,7 @@ $(eval $(call stage,global_route,$(BUILD)/5_cts.odb,flow/reports.tcl flow/grt_pr
 $(eval $(call stage,global_route_repair,$(BUILD)/5_1_global_route.odb,flow/reports.tcl flow/grt_procs.tcl flow/drive_sizing.tcl,5_global_route.odb))
 $(eval $(call stage,route,$(BUILD)/5_global_route.odb,flow/macro_tracks.tcl $(VIEWS)/$(SRAM)_met4_edges.txt,6_route_raw.odb,12))
 $(eval $(call pin_access,route))
-$(eval $(call stage,eco,$(BUILD)/6_route.odb $(BUILD)/6_route_ss.spef $(BUILD)/6_route_ff.spef,flow/reports.tcl flow/macro_tracks.tcl $(VIEWS)/$(SRAM)_met4_edges.txt flow/drive_sizing.tcl flow/port_clocks.tcl constraints/$(DESIGN)_shift.sdc,6_eco_raw.odb,12))
+$(eval $(call stage,eco,$(BUILD)/6_route.odb $(BUILD)/6_route_ss.spef $(BUILD)/6_route_ff.spef,flow/reports.tcl flow/macro_tracks.tcl $(VIEWS)/$(SRAM)_met4_edges.txt flow/drive_sizing.tcl flow/port_clocks.tcl flow/eco_extract.tcl constraints/$(DESIGN)_shift.sdc,6_eco_raw.odb,12))
 $(eval $(call pin_access,eco))
 $(eval $(call stage,antenna,$(BUILD)/6_eco.odb,flow/drive_sizing.tcl flow/macro_tracks.tcl $(VIEWS)/$(SRAM)_met4_edges.txt,6_antenna_raw.odb,12))
 $(eval $(call pin_access,antenna))

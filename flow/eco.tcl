@@ -363,8 +363,16 @@ for {set round 1} {1} {incr round} {
 # whose drivers have no larger drive, isolates slow SRAM inputs, legalizes the new and
 # resized cells and routes their nets again. Three rounds repair at most, and the fourth
 # extraction gives this stage's closing figures.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-define_process_corner -ext_model_index 0 ss
+# The extraction runs in a session of its own on a copy of the database
+# (flow/eco_extract.tcl), since the extractor reorders the wires of the database that it
+# reads, and the router of a later session reads some of those as non-orthogonal.
+proc extract_ss {spef} {
+  global build_dir
+  write_db $build_dir/6_eco_extract.odb
+  exec env DB=$build_dir/6_eco_extract.odb SPEF=$spef openroad -threads [thread_count] -exit -no_init \
+    flow/eco_extract.tcl > $build_dir/logs/6_eco_extract.log 2>@1
+  file delete $build_dir/6_eco_extract.odb
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # Placement boxes of the macros with their halo of 10 um from the floorplan, and a little
@@ -560,8 +568,7 @@ proc legalize_changes {instances_before nets_before} {
 set span [expr {450 * $dbu}]
 set ::late_intended {}
 for {set round 1} {1} {incr round} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/6_eco_late_ss.spef
+  extract_ss $build_dir/6_eco_late_ss.spef
   read_sdc constraints/puffin_tof_func.sdc
   read_spef -corner ss $build_dir/6_eco_late_ss.spef
   set late_setup [sta::worst_slack -corner ss -max]
