@@ -487,6 +487,30 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 0 (router)
      - 1.01
      - route-12.rst
+   * - route-13 (ECO)
+     - ECO with the late step in rounds on its own extraction (``c641ea0``) on route-11's routed
+       database; no pin above 0.95 ns at ss; the antenna stage then stopped with DRT-1010 on 158
+       wires that the ECO's last in-session extraction had reordered
+     - +0.018
+     - 0
+     - +0.052 (routing stage's extraction)
+     - 
+     - 
+     - 0 (router)
+     - 
+     - route-13.rst
+   * - route-14 (finished)
+     - ECO of ``ef1afe1`` (extractions in a session of their own), antenna stage, finish and GDS
+       on route-11's routed database; no slew violator at ss (flow's extraction of the finished
+       block); no ff view, no sign-off run
+     - +0.018
+     - 0
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - route-14.rst
    * - tree trial (route-11)
      - the tree stage alone on route-11's stitched database with a buffer distance of 100 um
        (scratch, not routed): clk mean 7.747 ns at ss, 375 tree pins above 150 ps at tt

@@ -67,6 +67,20 @@ took that ECO, the antenna stage, finish and GDS from route-11's routed database
 ends at -0.022 ns (10 endpoints) and 2 pins at 1.03 and 1.01 ns, so both misses remain, smaller.
 No sign-off run was made on route-12.
 
+Run route-13 took the ECO of `c641ea0` on route-11's routed database (runs/route-13.rst). Its
+late step runs in rounds on its own extraction of its routes. A driver that is not a strong
+buffer gets its first buf_12 beside it, and the repeaters are kept out of the macros. On that
+extraction setup ended at +0.018 ns in func at ss, with no pin above 0.95 ns, so both of
+route-12's misses are gone there. The antenna stage then stopped with DRT-1010 on 158 wires.
+The ECO's last extraction, in its own session, had reordered them, as a test on route-11's
+database confirmed. Since `ef1afe1` the ECO extracts in a session of its own on a copy of its
+database. Run route-14 repeated that ECO with the files of `ef1afe1`,
+then ran the antenna stage, finish, GDS and the ss timing view (runs/route-14.rst). The antenna
+stage routed with no DRT-1010 and ended with 0 nets and 0 markers. On the flow's own extraction
+the finished block has setup +0.018 ns in func at ss and no slew, capacitance or fanout
+violator at ss. Those are the flow's figures only. No sign-off run, own check, ff or tt view
+was made on route-14, so route-11's misses stay open until `make signoff` decides them.
+
 Open, each with its figure in signoff/pending: route-11's setup and slew misses (slack,
 electrical), the own clock check at tt (clock_check), the clock tree's aim of about half of
 route-5's insertion delay with a spread under 0.5 ns (clock_tree, three changes of the tree
@@ -194,7 +208,7 @@ Closed:
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup
   with its scope stated (runs/ihp-reference.rst), and the IHP reference's netlist checks;
 - every stage of the flow from synthesis through the ECO, the antenna stage, fill and GDS, run by
-  `make` on the block (route-6 to route-12);
+  `make` on the block (route-6 to route-14);
 - global-route overflow: none at any point of route-11's repair stage, and the detailed-route
   gate now stops on any overflow (applied to the stored maps, it passes route-11's and stops on
   route-10's 7 macro-edge cells; the stage has not run under it);
@@ -211,11 +225,9 @@ Closed:
 Open (each with its figure in signoff/pending):
 
 - route-11's `make signoff` fails on slack (setup -0.057 ns in func at ss, 8 endpoints) and
-  electrical (2 pins at up to 1.100 ns at ss), both behind the ECO's late slew buffers, which
-  stood up to 1.29 mm from their drivers; with repeaters before those buffers and a setup
-  repair on the ECO's own extraction (`a84ca8f`), route-12 ends at -0.022 ns and 2 pins at up
-  to 1.03 ns (flow's own figures), so the late step also needs the net's setup slack and a span
-  that follows the driver;
+  electrical (2 pins at up to 1.100 ns at ss), both behind the ECO's late slew buffers. Route-14
+  (`ef1afe1`) ends at setup +0.018 ns with no slew violator at ss on the flow's own extraction.
+  It has no sign-off run yet, and its setup margin is thin;
 - the own clock check fails on route-11 at tt only, with 397 tree pins above 150 ps (worst
   0.332 ns); at ss and ff it passes, with the port registers within +0.243 ns of the mean and the
   SRAM input slew at 0.444 ns (route-10: +0.438 ns and 0.541 ns);
