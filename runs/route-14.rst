@@ -24,7 +24,8 @@ Results
 
 - Finish and GDS ran. The finished block's ss timing view (the flow's own extraction, which
   matched sign-off exactly on route-11) gives setup +0.018 ns in func and +5.232 ns in shift,
-  hold +0.376 ns at ss, and no slew, capacitance or fanout violator at ss
+  hold +0.376 ns at ss and +0.053 ns at ff (ff view), and no slew, capacitance or fanout
+  violator at ss
   (``route-14/reports.txt``). The layout picture is ``route-14/layout.png``.
 
 On the flow's own figures both of route-11's sign-off misses are gone. The setup margin is thin,
@@ -34,7 +35,6 @@ not improve after the ECO's second round.
 What was not run
 ----------------
 
-The ff timing view was still running when this record was written, so route-14 has no hold
-figure at ff on its own extraction. The tt view, ``signoff run`` and the own checks did not run
-on route-14. and the own checks did not run on route-14. The ECO's hold figure at ff uses the routing stage's extraction,
+The tt timing view was still running when this record was written. ``signoff run`` and the own
+checks did not run on route-14. and the own checks did not run on route-14. The ECO's hold figure at ff uses the routing stage's extraction,
 with no wire on the changed nets (+0.052 ns).

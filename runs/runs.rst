@@ -502,10 +502,10 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
    * - route-14 (finished)
      - ECO of ``ef1afe1`` (extractions in a session of their own), antenna stage, finish and GDS
        on route-11's routed database; no slew violator at ss (flow's extraction of the finished
-       block); no ff view, no sign-off run
+       block); no sign-off run
      - +0.018
      - 0
-     - 
+     - +0.053
      - 
      - 
      - 0 (router)
