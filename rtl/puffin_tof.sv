@@ -59,14 +59,16 @@ module puffin_tof
   logic       run_next;
   logic [1:0] phase;
   logic       age_tick;
+  logic       pending_tick;
 
   tof_timebase u_timebase (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .run_next(run_next),
-    .run     (),
-    .phase   (phase),
-    .age_tick(age_tick)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .run_next    (run_next),
+    .run         (),
+    .phase       (phase),
+    .age_tick    (age_tick),
+    .pending_tick(pending_tick)
   );
 
   // HIT LANES
@@ -169,7 +171,7 @@ module puffin_tof
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
       .run_next        (run_next),
-      .age_tick        (age_tick),
+      .pending_tick    (pending_tick),
       .speed           (speed[8*s +: 8]),
       .hit_data        (hit_data[s]),
       .hit_valid       (hit_valid[s]),

@@ -86,14 +86,19 @@ module tof_ring_port (
       step <= '0;
       config_write <= 1'b0;
       ring_access_next <= '0;
-      ring_access <= '0;
     end else begin
       step <= {step[3:0], start};
       config_write <= start & ~request_address[12] & request_write;
       for (int s = 0; s < 4; s++)
         ring_access_next[s] <= start & request_address[12] & (request_address[10:9] == s[1:0]);
-      ring_access <= ring_access_next;
     end
+  end
+
+  // ring_access selects the write enable, chip select and address of constants port 0, so it
+  // has no asynchronous clear. A reset that asserts inside the access cycle lets the write
+  // finish at the closing edge. ring_access_next is cleared, so the reset stops the next one.
+  always_ff @(posedge clk) begin
+    ring_access <= ring_access_next;
   end
 
   // READ DATA
