@@ -42,8 +42,10 @@ check_placement -verbose
 
 # FULL ROUTE
 # The guides of the repaired nets from that empty map crossed the macros (about 480 router
-# markers inside them, run route-3), so every net is routed again on a new map
-tee -variable groute_log [list global_route -congestion_iterations 50 \
+# markers inside them, run route-3), so every net is routed again on a new map. It gets up to
+# 100 rounds: in route-15, 50 left 44 overflow on met2 to met4, a row of it on met4 at the north
+# mouth of the channel between the lower middle macros, and 62 cleared it.
+tee -variable groute_log [list global_route -congestion_iterations 100 \
   -congestion_report_file $report_dir/global_route_repair_congestion.rpt -allow_congestion -verbose]
 puts $report "\nglobal route overflow after the repair: [overflow $groute_log]"
 grt::set_congestion_iterations 2
