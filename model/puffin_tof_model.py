@@ -41,6 +41,7 @@ WRITE_DELAY = 14
 DISPATCH_DELAY = 2
 OUTPUT_DELAY = 22
 AGE_PERIOD = 64
+PENDING_PERIOD = 128
 
 
 # FIELD ACCESS
@@ -434,7 +435,7 @@ def simulate_epoch(memory, hits, seeds, changes=(), stalls=(), reset_at=None, la
                 if trace:
                     log.append((t, "pend", s, fields["tag"], fields["bar"], fields["end"], time))
 
-        if t >= 0 and t % AGE_PERIOD == AGE_PERIOD - 1:
+        if t >= 0 and t % PENDING_PERIOD == PENDING_PERIOD - 1:
             for s in range(STATIONS):
                 for bar in range(64):
                     entry = pending[s][bar]
@@ -445,6 +446,9 @@ def simulate_epoch(memory, hits, seeds, changes=(), stalls=(), reset_at=None, la
                         entry.aged = False
                     else:
                         entry.aged = True
+
+        if t >= 0 and t % AGE_PERIOD == AGE_PERIOD - 1:
+            for s in range(STATIONS):
                 for index in range(8):
                     slot = slots[s][index]
                     if (s, index) in touched_slots or not slot.live:

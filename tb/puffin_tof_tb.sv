@@ -147,6 +147,9 @@ module puffin_tof_tb;
   int          core_assert_at = -1;
   int          core_assert_len = 0;
   int          ring_release_at = -1;
+  int          access_station = -1;
+  int          access_offset_ps;
+  int          access_len;
   int          reset_pos = 0;
   bit          reset_waiting = 1'b0;
   realtime     release_time [int];
@@ -392,6 +395,7 @@ module puffin_tof_tb;
       ring_side();
       watchdog();
       finisher();
+      access_reset();
     join_none
   end
 
@@ -468,6 +472,23 @@ module puffin_tof_tb;
         core_release();
       end
     join_none
+  endtask
+
+  // The core reset asserts a set time into the next cycle in which hit<s>_ready is low with rst_n
+  // high, which is the cycle of a ring access to station s's constants memory.
+  task automatic access_reset();
+    forever begin
+      @(posedge clk);
+      #0.001;
+      if (access_station >= 0 && rst_n && base >= 0 && hit_ready[access_station] === 1'b0) begin
+        #((access_offset_ps - 1) / 1000.0);
+        $display("bench %s: core reset %0d ps into the ring access of station %0d in cycle %0d", test_name,
+                 access_offset_ps, access_station, gc);
+        core_assert();
+        core_release_at = gc + access_len;
+        access_station = -1;
+      end
+    end
   endtask
 
   // CORE SIDE
@@ -872,6 +893,12 @@ module puffin_tof_tb;
       ring_check = 1'b1;
       reset_pos++;
     end
+    if (reset_pos < reset_kind.size() && reset_mode[reset_pos] == 2 && reset_ring[reset_pos] == rc) begin
+      access_station = reset_cycle[reset_pos];
+      access_offset_ps = reset_offset[reset_pos];
+      access_len = reset_core_len[reset_pos];
+      reset_pos++;
+    end
   endtask
 
   task automatic ring_drive();
@@ -945,7 +972,7 @@ module puffin_tof_tb;
         return 1'b0;
     return seed_pos == seed_word.size() && flight_index.size() == 0 && ring_pos == ring_mode.size()
            && exp_run.size() == 0 && reset_pos == reset_kind.size() && core_release_at < 0
-           && core_assert_at < 0 && ring_release_at < 0 && rst_n && ring_rst_n && base >= 0;
+           && core_assert_at < 0 && ring_release_at < 0 && access_station < 0 && rst_n && ring_rst_n && base >= 0;
   endfunction
 
   task automatic finish_run();

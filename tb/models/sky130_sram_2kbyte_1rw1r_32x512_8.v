@@ -87,4 +87,75 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout1 <= #(DELAY) (!csb0_reg && !web0_reg && addr0_reg == addr1_reg) ? {DATA_WIDTH{1'bx}} : mem[addr1_reg];
   end
 
+  // PORT 0 WRITE INPUTS BETWEEN CLOCK EDGES
+  // In a constants memory, web0, and csb0 and addr0 while web0 is low, may change only at a rising
+  // clk0 edge, since a macro that sees them move inside its setup window can write any word. The
+  // memories of the queues are left out: a core reset empties every queue slot.
+  // With cells of no delay a change at an edge shares the edge's time step and may be seen before
+  // the edge, so it is held as suspect and judged by the next edge of clk0. The check starts at the
+  // first rising edge that finds web0 known, because the inputs follow initial values before it.
+  reg         port_checked = 1'b0;
+  reg         port_armed = 1'b0;
+  reg         port_suspect = 1'b0;
+  realtime    port_rise_at = -1.0;
+  realtime    port_suspect_at;
+  string      port_suspect_what;
+  reg         port_suspect_csb;
+  reg         port_suspect_web;
+  reg [ADDR_WIDTH-1:0] port_suspect_addr;
+  integer     port_failures = 0;
+  string      port_path;
+
+  initial begin
+    port_path = $sformatf("%m");
+    for (int i = 0; i + 11 <= port_path.len(); i++)
+      if (port_path.substr(i, i + 10) == "u_constants")
+        port_checked = 1'b1;
+  end
+
+  task port_moved(input string what);
+    if (port_armed && $realtime != port_rise_at && !port_suspect) begin
+      port_suspect = 1'b1;
+      port_suspect_at = $realtime;
+      port_suspect_what = what;
+      port_suspect_csb = csb0;
+      port_suspect_web = web0;
+      port_suspect_addr = addr0;
+    end
+  endtask
+
+  task port_judge(input realtime edge_at);
+    if (port_suspect && port_suspect_at != edge_at) begin
+      port_failures = port_failures + 1;
+      if (port_failures <= 10)
+        $display("BENCH FAIL %0s: port 0 %0s changes at %0.3f ns, %0.3f ns after the rising clk0 edge (now csb0 %b web0 %b addr0 %0d)",
+                 port_path, port_suspect_what, port_suspect_at, port_suspect_at - port_rise_at, port_suspect_csb,
+                 port_suspect_web, port_suspect_addr);
+    end
+    port_suspect = 1'b0;
+  endtask
+
+  always @(posedge clk0) begin
+    port_judge($realtime);
+    port_rise_at = $realtime;
+    if (port_checked && (web0 === 1'b0 || web0 === 1'b1))
+      port_armed = 1'b1;
+  end
+
+  always @(negedge clk0)
+    port_judge(-1.0);
+
+  always @(web0)
+    port_moved("web0");
+
+  always @(csb0 or addr0)
+    if (web0 !== 1'b1)
+      port_moved("csb0 or addr0");
+
+  initial begin
+    wait (port_failures > 0);
+    #100;
+    $fatal(1, "constants port 0 inputs change between clock edges");
+  end
+
 endmodule
