@@ -29,8 +29,9 @@ First review
      - An orphan end of bar 17 at crossing 40 pairs with an end of the same bar 256 crossings
        later, which carries the same tag. The queue has the same alias after 248 quiet crossings.
      - serious
-     - Ageing by local time: an age tick every 64 cycles ages pending entries and queue slots and
-       empties those already aged. Entries live 32 to 64 crossings.
+     - Ageing by local time: a tick every 128 cycles ages pending entries and one every 64 cycles
+       ages queue slots, and each empties those already aged. Pending entries live 64 to 128
+       crossings and slots 32 to 64.
      - ``ageing``
    * - R3
      - A fit read and a bar-builder write of one queue word in one cycle, for different tags,

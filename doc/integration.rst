@@ -383,9 +383,17 @@ Each stage is redone only when the content of its inputs changes.
 Sign-off
 --------
 
-The block is signed off as release 1.0. The sign-off run of route-9 passes every check of the
-block's configuration, and its release run passes the release bars. It includes timing in both
-modes at every corner, routing, antennas, DRC, LVS, electrical, clocks and IR drop.
+The block is not signed off. Sign-off needs a ``signoff run`` with SIGNOFF PASS and every own
+check of ``make signoff`` passing on the same run, and the own clock check fails on every routed
+run so far. The ``signoff run`` of route-9 gives SIGNOFF PASS on every check of the block's
+configuration, and its release run (release 1.0) passes the release bars. Those checks include
+timing in both modes at every corner, routing, antennas, DRC, LVS, electrical, clocks and IR drop.
+
+The layout of route-9 is built from the RTL before two changes of the current RTL, which it
+therefore lacks. Its pending entries live 65 to 128 cycles, so a crossing with more than 64 ends
+on one station can lose bar hits, and a core reset just before the edge that ends a ring write
+can corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). No routed
+layout of the current RTL has passed sign-off yet.
 
 The project's own checks leave these open (route-9, whose tree is route-6's):
 

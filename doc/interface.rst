@@ -169,9 +169,12 @@ Each station s has one hit lane. Field positions in ``hit<s>_data``:
      - leading-edge time, unsigned, in time units
 
 The link deserializers deliver each lane's hits in non-decreasing crossing order (modulo 256,
-over less than 128 crossings). Both ends of one bar and crossing can arrive in either order and
-any number of cycles apart. A hit that breaks this order is still handled by the pairing rule
-below, and can lose a bar hit.
+over less than 128 crossings), and offer the ends of one crossing back to back. Both ends of one
+bar and crossing can arrive in either order, at most 129 cycles apart. That is the spacing in a
+crossing that hits all 128 channels of the station, 127 cycles, with the at most two ring accesses
+to the station that can fall among its ends (each access takes a frame, and frames start at
+least ten ring cycles apart). A hit that breaks this order or this spacing is still handled by
+the pairing rule below, and can lose a bar hit.
 
 ``hit<s>_ready`` is low while the core is in reset, and in each cycle in which the ring accesses
 station s's constants memory, which is one cycle per access. It is high otherwise, so a low
@@ -207,7 +210,7 @@ Bar hit
 ~~~~~~~
 
 With ``speed`` the station's 8-bit speed field (register SPEED) and 16-bit two's complement
-arithmetic for d::
+arithmetic for d. ``speed`` is unsigned (0x40 is 1.0)::
 
     d    = (t0 - t1) as a signed 16-bit value
     x    = (d * speed) >>> 6                      arithmetic shift
@@ -258,17 +261,24 @@ for the same-cycle cases below and for ageing.
 Ageing
 ~~~~~~
 
-A free-running age counter counts cycles from cycle 0. In every cycle t with t mod 64 = 63 an
-age tick acts on every pending entry and every queue slot of every station:
+A free-running age counter counts cycles from cycle 0. It gives two ticks, which act on every
+station:
 
-- a valid pending entry that is aged becomes empty, and one that is not aged becomes aged;
-- a live queue slot that is aged stops being live, and one that is not aged becomes aged.
+- in every cycle t with t mod 128 = 127, a pending tick: a valid pending entry that is aged
+  becomes empty, and one that is not aged becomes aged;
+- in every cycle t with t mod 64 = 63, a queue tick: a live queue slot that is aged stops being
+  live, and one that is not aged becomes aged.
 
-A pairing or queue write in the tick cycle acts on the state before the tick and wins over it
-for the entry or slot that it touches. An entry or slot therefore lives at least 32 and at most
-64 crossings after its last write. Ends that wait longer than 32 crossings for their partner
-may be lost, depending on the tick phase. The testbench keeps its intended pairs within 30
-crossings and its intended orphans beyond 64.
+A pairing or queue write in a tick cycle acts on the state before the tick and wins over it for
+the entry or slot that it touches. A dropped write touches no slot, so the tick acts on it as
+without the write. A pending entry therefore lives at least 129 and at most 256 cycles after its
+last write, and a queue slot at least 32 and at most 64 crossings.
+
+The pairing takes ends in the order of their lane, in every cycle without a ring access to the
+station, so two ends that arrive within the spacing of End hits are taken at most 129 cycles
+apart and always pair. Ends taken further apart may be lost, depending on the tick phase, and
+ends taken more than 256 cycles apart never pair. The longest pending life is 128 crossings,
+half the tag wrap.
 
 Track seeds
 -----------
@@ -298,7 +308,8 @@ Field positions in ``seed_data``:
      - ignored
 
 ``seed_ready`` is low while the core is in reset, and while both seed holding registers are
-full. A seed offered once per crossing is never refused with two or three fit lanes.
+full. It is low in a cycle that begins with both holding registers full, even if one of them is
+dispatched in it. A seed offered once per crossing is never refused with two or three fit lanes.
 
 Fit lanes
 ~~~~~~~~~
@@ -392,7 +403,8 @@ Register ring
 
 The ring node forwards every byte with a fixed latency of 16 ``ring_clk`` cycles: a byte on
 ``ring_in_data`` in ring cycle k leaves on ``ring_out_data`` in ring cycle k+16, with its valid.
-Only the frames addressed to this node are changed.
+Only the frames addressed to this node are changed. ``ring_out_data`` is free while
+``ring_out_valid`` is low.
 
 Frames
 ~~~~~~
@@ -439,8 +451,8 @@ low and nothing is executed.
      - not completed: the core is in reset or did not answer in time. A read's data bytes are
        0x00. A write may or may not have taken place
    * - 0x03
-     - refused: unknown command, unknown address, or a write to a read-only register. Nothing is
-       done and the data bytes are unchanged
+     - refused: unknown command, unknown address, or a write to a read-only register, whatever
+       the state of the core and the handshake. Nothing is done and the data bytes are unchanged
 
 Execution and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,7 +528,9 @@ Address map
      - not reset
 
 Unused register bits read 0 and ignore writes. The registers return to their reset values on a
-core reset. The memories keep their contents through both resets.
+core reset. The memories keep their contents through both resets, whenever the reset asserts: a
+constants write in flight when ``rst_n`` falls either completes or never starts, and no other
+word changes.
 
 Constants memory map, per station:
 
@@ -532,7 +546,8 @@ Constants memory map, per station:
    * - 256 to 511
      - path-length knots of word ``{1, bar, seg}``: L0 in bits 15:0, L1 in bits 31:16
 
-A register write takes effect in the core within 10 clk cycles of the request reaching it. The
+A register write takes effect in the core within 10 clk cycles of the request reaching it. Ends
+and seeds in the pipeline while it takes effect may use the old or the new value. The
 ring is asynchronous to the core, so the testbench configures the core before the traffic whose
 result depends on it, and reads back to check.
 
@@ -540,7 +555,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a two-flop
-synchronizer in their own domain, bypassed when ``test_mode`` is 1.
+synchronizer in their own domain, bypassed when ``test_mode`` is 1. ``seed_ready`` and every
+``hit<s>_ready`` rise at the third rising ``clk`` edge after ``rst_n`` rises (the first with
+``test_mode`` at 1), which starts cycle 0.
 
 Core reset, ``rst_n`` low, alone:
 
@@ -550,8 +567,8 @@ Core reset, ``rst_n`` low, alone:
 - the configuration registers return to their reset values, and the age counter and the lane
   schedule restart with cycle 0;
 - the core side of the ring handshake lowers its acknowledge and leaves reset as if it had
-  already seen the current request, so a request that is already high when the reset ends is
-  never executed. The frame gets status 0x02;
+  already seen the current request: a request that is high at the first rising ``clk`` edge
+  after ``rst_n`` rises is never executed; a later one is. The frame gets status 0x02;
 - the event bus, the memories' contents and the ring node are not affected.
 
 Ring reset, ``ring_rst_n`` low, alone:
@@ -612,8 +629,8 @@ Collisions and ordering
      - those stations are not present; with fewer than two, a ``nofit`` word
    * - ``rst_n`` during a ring transfer
      - status 0x01 if the acknowledge reached the node before its deadline (the access took
-       place, and a read returns the correct word), else 0x02 (a write may or may not have
-       taken place)
+       place, and a read returns the correct word), else 0x02 (the addressed write may or may
+       not have taken place, and no other word changes)
    * - ``ring_rst_n`` during a ring transfer
      - the frame is lost; a core access already raised completes on its frame's values
    * - frame starting in the first four ring edges after ``ring_rst_n`` rises

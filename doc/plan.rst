@@ -89,7 +89,7 @@ crossing number modulo 256.
    * - time base
      - 1
      - ``tof_timebase``
-     - run flag, lane phase, age tick
+     - run flag, lane phase, pending and queue ticks
 
 Station front end
 ~~~~~~~~~~~~~~~~~
@@ -111,7 +111,7 @@ cycle c, the stages are:
    * - c+4
      - corrected time
    * - c+5
-     - pairing: read-modify-write of the pending entry of the bar, age tick
+     - pairing: read-modify-write of the pending entry of the bar, pending tick
    * - c+6
      - end-time difference and sum
    * - c+7
@@ -148,13 +148,17 @@ The queue macro holds bar hits at address ``{tag[2:0], bar}``: eight crossing sl
 Per slot the queue unit keeps an owner tag, a live bit and an aged bit, and per entry a valid bit
 (8 x 64 flip-flops, one clock gate per slot). A write claims a slot for a newer tag, joins the owner
 with an equal tag, and is dropped whole for an older tag. The drop matters because the pending
-table keeps an end for up to 64 crossings, so a late partner can form a bar hit after a newer
+table keeps an end for up to 128 crossings, so a late partner can form a bar hit after a newer
 crossing has taken the slot.
 
-Tags wrap every 256 crossings and a bar can be quiet that long, so state ages by local time. Every
-64 cycles an age tick marks every pending entry and live slot as aged, and empties those that were
-already aged. A write clears the mark. Entries and slots therefore live 32 to 64 crossings, far
-longer than a pairing or the eight-crossing queue window and far shorter than the tag wrap.
+Tags wrap every 256 crossings and a bar can be quiet that long, so state ages by local time. A tick
+marks every valid entry or live slot as aged and empties those that were already aged, and a
+write clears the mark. Pending entries take a tick every 128 cycles and live 129 to 256 cycles
+(64 to 128 crossings). The lower bound covers the widest legal spacing of two ends, 129 cycles in
+a crossing that hits all 128 channels of a station with two ring accesses among them, and the
+upper bound is half the tag wrap. Queue slots take a tick every 64 cycles and live 32 to 64
+crossings, well beyond the eight-crossing queue window. Both ticks come from one counter of 7 bits
+in the time base.
 
 Seeds and fit lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -264,7 +268,14 @@ Rules for every memory:
 - the macros' read-during-write is never used. Same-address cases are resolved by bypass registers,
   as the interface note states for the queue and for a ring write against a calibration read;
 - half-cycle read paths keep 2.0 ns of setup slack at the slow corner, because the macro has a
-  typical timing model only.
+  typical timing model only;
+- the write enable, chip select and address of a port whose words outlive a reset change only at
+  rising ``clk`` edges, since ``rst_n`` can assert at any point of a cycle. Constants port 0 is
+  selected for the ring by ``ring_access``, a register without a reset behind the cleared
+  ``ring_access_next``. A core reset inside a ring write therefore lets the write complete at its
+  closing edge, and one in the cycle before stops the access. The queue macros' port 0 is driven
+  from cleared registers and can corrupt a word when the reset asserts, but a core reset empties
+  every queue slot, so their contents never matter.
 
 The sky130 macro's read path starts at the falling edge (6.24 ns) and its clock-to-data is at most
 0.53 ns in the typical model, or 0.58 ns with the 10% derate. The read data register beside the
@@ -435,7 +446,7 @@ RTL freeze
 
 The RTL was frozen at commit ``d57dd19``. Coverage (100% of lines, 99.5% of branches) and the
 mutant scores were measured on it. A later change to the RTL needs a reason from a report, a review
-or a failing test, written in its commit message. One change has been made since:
+or a failing test, written in its commit message. Two changes have been made since:
 
 - ``bc00b48`` (``tof_solver``): the carry registers of the solver's two carry-save trees hold only
   the bits whose next state is not constant; a constant function finds the others, which the RTL
@@ -444,17 +455,24 @@ or a failing test, written in its commit message. One change has been made since
   registers with a constant next state by that constant and the check keeps the RTL's registers
   with a free start state. The bench, the four-state check and coverage pass on the changed RTL,
   and the rtl check passes on its synthesized netlist.
+- ``2b09e23`` (``tof_timebase``, ``puffin_tof``, ``tof_station``, ``tof_ring_port``): pending
+  entries take a tick every 128 cycles, and ``ring_access`` has no reset (Queue freshness and
+  ageing, Memories). Reason: with a tick every 64 cycles, a pending end lived only 65 to 128
+  cycles, so a crossing that hits all 128 channels of a station lost bar hits. A core reset just
+  before the edge that ends a ring write could also switch the constants macro's select inputs
+  inside the cycle and write another word. The ageing case and the SRAM model's reset check in
+  the reset_mid case fail on the RTL before the change and pass on it.
 
-``rtl/`` and ``designs/`` are unchanged from ``bc00b48`` on.
+``rtl/`` is unchanged from ``2b09e23`` on.
 
 Release
 -------
 
 Release 1.0 is commit ``46beca1``. Its flow files are those of ``ba023f3``, and it builds the
-block of run route-9. From clean checkouts of it, ``make signoff`` gave SIGNOFF PASS with 29
-checks passed, and ``signoff run --release`` gave SIGNOFF PASS with 30 checks passed. The
-project's own clock check fails on that block, with the figures listed as pending, so the
-clock tree is the first item for a later release.
+block of run route-9 from the RTL before ``2b09e23``. From clean checkouts of it, the
+``signoff run`` of ``make signoff`` gave SIGNOFF PASS with 29 checks passed, and ``signoff run
+--release`` gave SIGNOFF PASS with 30 checks passed. The project's own clock check fails on that
+block, with the figures listed as pending, so release 1.0 is not signed off.
 
 Floorplan
 ---------
