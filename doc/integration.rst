@@ -392,8 +392,8 @@ timing in both modes at every corner, routing, antennas, DRC, LVS, electrical, c
 The layout of route-9 is built from the RTL before two changes of the current RTL, which it
 therefore lacks. Its pending entries live 65 to 128 cycles, so a crossing with more than 64 ends
 on one station can lose bar hits, and a core reset just before the edge that ends a ring write
-can corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). No routed
-layout of the current RTL has passed sign-off yet.
+can corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). Route-15
+is the finished layout of the current RTL, and no sign-off run of it has ended yet.
 
 The project's own checks leave these open (route-9, whose tree is route-6's):
 

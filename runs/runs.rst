@@ -522,6 +522,29 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - clean (deck and router)
      - 1.01
      - route-14.rst
+   * - route-15 (global route)
+     - RTL of ``2b09e23``, from synthesis by ``make all``; the repair stage's full route left 44
+       overflow after 50 rounds and the gate stopped the flow; with up to 100 rounds
+       (``21190cb``) it cleared in 62
+     - -0.039
+     - -0.116
+     - +0.096
+     - 3.546 (placed)
+     - 44, then 0
+     - 
+     - 
+     - route-15.rst
+   * - route-15 (finished)
+     - detailed route, ECO (three late rounds), antenna stage, finish, GDS and the flow's views;
+       no sign-off run to its end
+     - +0.185
+     - 0
+     - +0.048
+     - 
+     - 0
+     - 0 (router)
+     - 1.02
+     - route-15.rst
    * - ci trials 1
      - the placement stage alone at 4 threads on route-14's power grid, timed line by line, with two
        settings of the placer (scratch): 28.9 minutes, 15.5 of them in the first timing-driven

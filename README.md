@@ -10,32 +10,34 @@ The block is built for sky130hd (laid out and signed off) and synthesized for IH
 reference, from the same SystemVerilog. It has about 75,000 synthesized standard cells and eight
 512x32 SRAMs, and runs at 80.16 MHz.
 
-![routed layout, run route-14](runs/route-14/layout.png)
+![finished layout, run route-15](runs/route-15/layout.png)
 
-**Status: run route-14 is signed off (SIGNOFF PASS, 29 checks); the own clock check fails at tt.
-Release 1.0 is commit `46beca1` (run route-9).** Route-14 keeps route-10's placement and clock
-tree and route-11's global and detailed route, and runs the ECO, the antenna stage, fill and GDS
-with the flow files of `ef1afe1` (runs/route-14.rst). In a clean clone of `060e4a2` (the flow
-files of `ef1afe1`) with a copy of route-14's build folder, `make signoff` found every stage up
-to date except the global-route repair, whose overflow gate changed after route-11 ran it. That
-stage ran again and wrote the same database, byte for byte, so nothing after it was redone. `signoff run --record` then gave SIGNOFF PASS (runs/route-14/signoff_log.txt,
-runs/signoff.csv). Setup is +0.020 ns in func at ss and hold +0.053 ns at ff, the worst slew at
-ss is 0.936 ns, and the routing, antenna, DRC, LVS, IR-drop, clocks, rtl and equivalence checks
-pass. The make target itself ends in `FAIL: check-clocks`, because the own clock check finds
-397 tree pins above 150 ps at tt, as on route-11. Every other own check passes, the read-back of
-the hand-off views included.
+**Status: the block is not signed off.** Sign-off needs SIGNOFF PASS from `signoff run` and
+every own check of `make signoff` passing on the same layout. No layout of the current RTL has
+had that run yet, and the own clock check fails on every routed run so far.
 
-Route-10 to route-13 led there (runs/route-10.rst to runs/route-13.rst). Route-10 rebuilt the
-block from the floorplan with the upper row's west macros mirrored and a flatter clock tree, and
-route-11 routed it again with the clock nets above the leaves on met3 and met4. Route-11's
-sign-off missed setup by 0.057 ns and slew at 2 pins, both behind the ECO's late slew buffers.
-Route-12 and route-13 changed the ECO's late step, which now buffers slow nets in rounds on its
-own extraction, and route-13 showed that an extraction in the ECO's session reorders the
-database's wires. Since `ef1afe1` the ECO extracts in a session of its own.
+The RTL changed at `2b09e23` (doc/plan.rst, RTL freeze): pending entries now take a tick every
+128 cycles, so that a crossing that hits all 128 channels of a station forms all its bar hits,
+and the constants macros' port 0 select register has no reset, so that a core reset inside a
+ring write cannot write another word. The bench checks both (the ageing and reset_mid cases),
+and both cases fail on the RTL before the change. Run route-15 lays out the current RTL from synthesis with the
+flow files of `21190cb` (runs/route-15.rst). The finished block has setup +0.185 ns in func at ss
+and hold +0.048 ns at ff on the flow's own extraction, no router marker and no antenna
+violation; the global-route repair needed up to 100 congestion rounds (`21190cb`) to clear 44
+overflow. Its `make signoff` has not been run to its end.
 
-Release 1.0 is route-9, whose `make signoff` and `signoff run --release` from clean checkouts of
-`46beca1` gave SIGNOFF PASS (runs/route-9.rst). The RTL was frozen at `d57dd19` and changed once
-since, at `bc00b48`, for the rtl check (doc/plan.rst, RTL freeze).
+Route-14 and route-9 are layouts of the RTL before `2b09e23`. On route-14, `make signoff` in a
+clean clone of `060e4a2` gave SIGNOFF PASS from `signoff run` (29 checks; setup +0.020 ns in
+func at ss, hold +0.053 ns at ff, worst slew 0.936 ns at ss), and ended in `FAIL: check-clocks`
+because the own clock check finds 397 tree pins above 150 ps at tt (runs/route-14.rst).
+Release 1.0 is commit `46beca1` (route-9), whose `signoff run` and `signoff run --release` from
+clean checkouts gave SIGNOFF PASS while the own clock check failed at tt on 213 pins
+(runs/route-9.rst). Neither is signed off. Route-10 to route-13 led to route-14
+(runs/route-10.rst to runs/route-13.rst).
+
+The targets table and the figures below come from route-14 and its sign-off run on `060e4a2`,
+of the RTL before `2b09e23`, unless a row names route-15; the bench figures (test count,
+coverage, mutants) come from commit `3826dec` on the current RTL.
 
 | figure (sign-off run unless stated) | route-14 | route-11 | route-9 (release 1.0) |
 |---|---|---|---|
@@ -82,14 +84,14 @@ table of runs.
 | port skew | 0.5 ns with macros | passed, 0.241 ns at ss | route-14 |
 | SRAM input slew (own clock check) | 0.5 ns at ss, the macro view's default limit | passed, worst 0.444 ns | route-14 |
 | standard cells | planned 36,000, corrected to about 75,000 | 75,362 synthesized (72,047 without buffers and ties); 115,288 on the finished block (1,010,074 um2), with the diodes, the tree (3,908 clock gates, 1,834 clock buffers) and the repair and hold cells | route-14 |
-| seed rate, sustained workload | at least 100% of crossings | 100% | route-14 sign-off run (bench) |
-| seed-to-trigger latency | at most 32 cycles | 24 cycles | route-14 sign-off run (bench) |
+| seed rate, sustained workload | at least 100% of crossings | 100% | bench on `3826dec` (RTL); route-14 sign-off run |
+| seed-to-trigger latency | at most 32 cycles | 24 cycles | bench on `3826dec` (RTL); route-14 sign-off run |
 | IHP netlist setup at slow_1p08V_125C | met | WNS +3.570 ns, with the scope in runs/ihp-reference.rst (wire-load model, ideal clocks, setup only) | ihp-sta report of the unchanged IHP netlist, which route-14's `make signoff` found up to date |
 | IHP netlist checks | bench, gate simulation, equivalence, rtl, structure, crossings | all pass in `make ihp-signoff`; the layout, timing and deck checks are not run for a reference that is never laid out | route-14 `make signoff` |
 | stream match, IHP against sky130 | same words, same cycles | 1,400 trigger words over 2,799 cycles matched on the routed netlist | route-14 |
 | scan flush on the routed netlist | every chain shifts through | 8 chains, 2,467 shifts | route-14 |
-| mutants | 26 of 30, 14 of 20 | passed | route-14 sign-off run |
-| coverage | 90% lines and branches | passed | route-14 sign-off run |
+| mutants | 26 of 30, 14 of 20 | passed, 29 of 30 and 20 of 20; the survivor inverts bit 6 of the time base's count, which no output can show | `3826dec` (RTL) |
+| coverage | 90% lines and branches | passed, 100% of lines (550 of 550), 99.5% of branches (219 of 220; the miss is the test_mode branch of the reset synchronizer) | `3826dec` (RTL) |
 | outline | 3:2, 45% starting utilization; die at most 6,869,400 um2 | 3210 x 2140 um = 6,869,400 um2, 45.0% | route-14 |
 | IR drop, power | 3% per rail | passed, 1.13% on VPWR and 1.15% on VGND (static, 152 source points at the met5 strap ends); power estimated at 190.8 mW | route-14 |
 | equivalence, final to synthesized netlist; bench on the final netlist | proved; passes | passed; passed | route-14 |
@@ -172,18 +174,23 @@ block off.
 Closed:
 
 - specification (doc/plan.rst, doc/interface.rst), reference model, RTL (frozen at `d57dd19`,
-  changed once at `bc00b48` with its reason), testbench with twelve runs, both figures meeting
-  their goals, mutants and coverage above their bars, coverage in CI;
+  changed at `bc00b48` and `2b09e23` with their reasons), testbench with twelve runs, both
+  figures meeting their goals, mutants and coverage above their bars, coverage in CI;
+- the two faults mended at `2b09e23`: pending ends that aged out before one crossing's ends
+  arrived, and a core reset that could write a constants word other than the addressed one;
+  the interface note bounds two ends of a bar at 129 cycles and gives the lifetimes;
 - constraints for `func` and `shift` (sky130) and `func` (IHP), synthesis of both kits, IHP setup
   with its scope stated (runs/ihp-reference.rst), and the IHP reference's netlist checks;
 - every stage of the flow from synthesis through the ECO, the antenna stage, fill and GDS, run by
-  `make` on the block (route-6 to route-14);
-- global-route overflow: none at any point of route-11's repair stage, whose database route-14
-  uses, and the detailed-route gate stops on any overflow;
-- sign-off: SIGNOFF PASS from `make signoff` on route-14 (runs/route-14.rst), with routed timing
-  met in both modes at every corner, no antenna violation, and the routing, DRC, LVS,
-  electrical, IR-drop, clocks, rtl, equivalence, gate simulation and crossing checks passing;
-  before it, on route-9 from `make signoff` and `signoff run --release` (runs/route-9.rst);
+  `make` on the block (route-6 to route-14, on the RTL before `2b09e23`);
+- global-route overflow: none at any point of the repair stage of route-11 (whose database
+  route-14 uses) and of route-15, and the detailed-route gate stops on any overflow;
+- the `signoff run` verdict on the RTL before `2b09e23`: SIGNOFF PASS within `make signoff` on
+  route-14 (runs/route-14.rst), with routed timing met in both modes at every corner, no antenna
+  violation, and the routing, DRC, LVS, electrical, IR-drop, clocks, rtl, equivalence, gate
+  simulation and crossing checks passing; before it, on route-9 from `make signoff` and
+  `signoff run --release` (runs/route-9.rst). With the own clock check failing, neither layout
+  is signed off;
 - route-11's slack and slew misses, both behind the ECO's late slew buffers, which since
   `c641ea0` are placed beside their drivers with repeaters and timed in rounds on the ECO's own
   extraction (route-14: setup +0.020 ns, worst slew 0.936 ns at ss);
@@ -191,10 +198,13 @@ Closed:
   the routed netlist, four-state, utilization, IHP setup, SRAM input slew under 0.5 ns at ss;
 - the hand-off views and their read-back (`make views`; route-14's `make signoff` and
   runs/views-route9.rst), and the integration notes (doc/integration.rst, route-9 figures);
-- release 1.0: commit `46beca1` (doc/plan.rst, Release).
+- release 1.0: commit `46beca1` (doc/plan.rst, Release), not signed off.
 
 Open (each with its figure in signoff/pending):
 
+- the layout and sign-off of the current RTL (relayout). Route-15, the layout of `2b09e23`, is finished (setup +0.185 ns at
+ss, hold +0.048 ns at ff on the flow's extraction, 0 router markers, 0 antenna nets), and its
+`make signoff` has not been run to its end (runs/route-15.rst);
 - the own clock check fails on route-14 at tt only, with 397 tree pins above 150 ps (worst
   0.332 ns); at ss and ff it passes, with the port registers within +0.252 ns of the mean and
   the SRAM input slew at 0.444 ns. The slow pins are the inputs of cluster buffers on the
@@ -220,3 +230,10 @@ Open (each with its figure in signoff/pending):
 Not checked: DRC density (the flow places no fill metal), and the inside of the SRAMs, which the
 deck and LVS read as black boxes. The margins are thin in two places: setup at ss is +0.020 ns and
 hold at ff +0.053 ns.
+
+Weaknesses of the bench: a probe of the reset_mid run measured 12.476 ns per `clk` cycle against
+the 12.475 ns that the bench sets, so absolute cycle numbers drift by one in about 15,000 cycles.
+The cause was not traced. Hits, seeds and resets are placed by cycle within each epoch, where the
+bench and the generator agree, so no case depends on it. Of the 64 bar hits that each crossing of
+the ageing case forms on station 1, the bench compares the 22 that its seeds name; the generator
+asserts all 64 on the reference model only.
