@@ -54,12 +54,14 @@ esac
 # BUILD AND RUN
 # The cell models are the kit's functional ones, with zero delay. The C++ is
 # compiled without optimization: that builds in a tenth of the time, and the run
-# takes seconds either way.
+# takes seconds either way. The SRAM model's port check is left out, since its
+# change-triggered blocks made chains 1 to 6 of route-15 shift 6 to 37 stages short
+# in Verilator, and the flush writes no memory.
 rm -rf "$work/obj"
 timeout 900 verilator --binary --timing -j 4 --Mdir "$work/obj" -o scan_flush \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-  -DFUNCTIONAL -DUNIT_DELAY= --top-module scan_flush_tb \
+  -DFUNCTIONAL -DUNIT_DELAY= -DSRAM_NO_PORT_CHECK --top-module scan_flush_tb \
   scripts/scan_flush_tb.sv "$netlist" tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$work/build.log" 2>&1 ||
   fail "the bench did not build, see $work/build.log"
