@@ -393,7 +393,8 @@ The layout of route-9 is built from the RTL before two changes of the current RT
 therefore lacks. Its pending entries live 65 to 128 cycles, so a crossing with more than 64 ends
 on one station can lose bar hits, and a core reset just before the edge that ends a ring write
 can corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). Route-15
-is the finished layout of the current RTL, and no sign-off run of it has ended yet.
+is the layout of the current RTL. Its ``signoff run`` gives SIGNOFF PASS, and the own clock check
+fails on it at ss and tt.
 
 The project's own checks leave these open (route-9, whose tree is route-6's):
 

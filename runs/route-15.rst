@@ -108,8 +108,38 @@ without fill and taps (1,015,150 um2), and the GDS and the layout picture
 (``route-15/layout.png``) followed. The flow's extraction of the finished block gives setup
 +0.185 ns in func and +4.552 ns in shift at ss, and hold +0.345 ns at ss and +0.048 ns at ff (ff view).
 
-What was not run
-----------------
+Sign-off
+--------
 
-``make signoff`` on route-15 has not been run to its end, so neither the ``signoff run``
-verdict nor the own checks (the clock check among them) stand for this layout yet.
+``make signoff`` ran on route-15's build folder in the run's clone, fast-forwarded to ``03541dd``
+with no local change (its flow files are those of ``21190cb``) and with the lock beside it. Every
+layout stage was up to date.
+``signoff run --record`` gave SIGNOFF PASS with 29 checks passed
+(``route-15/signoff_log.txt``, ``runs/signoff.csv``): setup +0.184 ns in func at ss and hold
++0.046 ns at ff, port skew 0.404 ns at ss, IR drop 1.16 %, power 192.2 mW at tt, and the
+routing, antenna, DRC (3 of 3 items, 69 minutes), LVS, electrical, clocks, rtl, equivalence,
+gate simulation and crossing checks pass. The flow's own extraction of the finished block
+(+0.185 ns, +0.048 ns) was within 2 ps of sign-off's.
+
+The own checks:
+
+- floorplan (69 items), scan (8 chains), four-state, stream match on the routed netlist (1,400
+  trigger words over 2,799 cycles), utilization (45.0 % starting, 52.1 % final), IHP setup
+  (+3.629 ns at slow_1p08V_125C) and the read-back of the hand-off views (103 items) pass, and
+  so do the IHP reference's netlist checks and its early sign-off;
+- the scan flush on the final netlist failed: chains 1 to 6 followed ``scan_in`` after 2174 to
+  2205 shifts instead of 2211. The stitched netlist failed the same way and passed with the SRAM
+  model of ``733fa9a``, so the cause was the port-0 check added to the model, whose
+  change-triggered blocks upset the simulator's ordering of some flip-flops. Since ``7c16602``
+  the flush bench builds without that check (it writes no memory), and ``make scan-flush-final``
+  in the run's clone at ``7c16602`` passes on route-15's final netlist (8 chains, 2,467 shifts);
+- the own clock check fails at ss and tt. At ss the ``clk`` insertion delay is 3.990 to
+  4.979 ns (mean 4.426 ns, spread 0.989 ns), input port registers lie within +0.248 ns of the
+  mean and the SRAM inputs reach 0.406 ns, but the output port register
+  ``queue[2].u_queue.entry_q[28]_reg``, the last stage of scan chain 4 and so the register of
+  ``scan_out[4]``, stands +0.423 ns from the mean, against 0.3 ns. The ECO found no leaf nearer
+  the mean within reach of it. At tt 432 clock-network pins are above 150 ps (worst 0.401 ns;
+  route-14: 397, worst 0.332 ns). At ff every item passes.
+
+``make signoff`` therefore ends in ``FAIL: scan-flush-final check-clocks``, and the block is not
+signed off.

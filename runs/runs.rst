@@ -545,6 +545,18 @@ row reads the flow SDC (scan and test enables free) with global-route parasitics
      - 0 (router)
      - 1.02
      - route-15.rst
+   * - route-15 (sign-off)
+     - ``make signoff`` on route-15's databases on ``03541dd``: SIGNOFF PASS (29 checks); own
+       clock check fails at ss (``scan_out[4]``'s register +0.423 ns) and tt (432 tree pins); scan
+       flush failed through the SRAM model's port check and passes since ``7c16602``
+     - +0.184
+     - 0
+     - +0.046
+     - 
+     - 
+     - clean (deck and router)
+     - 1.02
+     - route-15.rst
    * - ci trials 1
      - the placement stage alone at 4 threads on route-14's power grid, timed line by line, with two
        settings of the placer (scratch): 28.9 minutes, 15.5 of them in the first timing-driven

@@ -13,8 +13,8 @@ reference, from the same SystemVerilog. It has about 75,000 synthesized standard
 ![finished layout, run route-15](runs/route-15/layout.png)
 
 **Status: the block is not signed off.** Sign-off needs SIGNOFF PASS from `signoff run` and
-every own check of `make signoff` passing on the same layout. No layout of the current RTL has
-had that run yet, and the own clock check fails on every routed run so far.
+every own check of `make signoff` passing on the same layout, and the own clock check fails on
+every routed run so far, route-15 (the current RTL) included.
 
 The RTL changed at `2b09e23` (doc/plan.rst, RTL freeze): pending entries now take a tick every
 128 cycles, so that a crossing that hits all 128 channels of a station forms all its bar hits,
@@ -24,7 +24,13 @@ and both cases fail on the RTL before the change. Run route-15 lays out the curr
 flow files of `21190cb` (runs/route-15.rst). The finished block has setup +0.185 ns in func at ss
 and hold +0.048 ns at ff on the flow's own extraction, no router marker and no antenna
 violation; the global-route repair needed up to 100 congestion rounds (`21190cb`) to clear 44
-overflow. Its `make signoff` has not been run to its end.
+overflow. Its `make signoff` on `03541dd` gave SIGNOFF PASS from
+`signoff run` (29 checks; setup +0.184 ns in func at ss, hold +0.046 ns at ff, port skew
+0.404 ns, IR drop 1.16 %), and ended in `FAIL: scan-flush-final check-clocks`. The own clock
+check fails at ss, where the register of `scan_out[4]` stands +0.423 ns from the clk
+mean against 0.3 ns, and at tt, with 432 tree pins above 150 ps. The scan flush failed through a
+fault of the bench's SRAM model, not of the layout; since `7c16602` the flush passes on
+route-15's final netlist (8 chains, 2,467 shifts).
 
 Route-14 and route-9 are layouts of the RTL before `2b09e23`. On route-14, `make signoff` in a
 clean clone of `060e4a2` gave SIGNOFF PASS from `signoff run` (29 checks; setup +0.020 ns in
@@ -191,6 +197,9 @@ Closed:
   simulation and crossing checks passing; before it, on route-9 from `make signoff` and
   `signoff run --release` (runs/route-9.rst). With the own clock check failing, neither layout
   is signed off;
+- the `signoff run` verdict on the current RTL: SIGNOFF PASS within `make signoff` on route-15
+  (runs/route-15.rst), 29 checks, with setup +0.184 ns at ss and hold +0.046 ns at ff; the block
+  is not signed off while the own clock check fails on it;
 - route-11's slack and slew misses, both behind the ECO's late slew buffers, which since
   `c641ea0` are placed beside their drivers with repeaters and timed in rounds on the ECO's own
   extraction (route-14: setup +0.020 ns, worst slew 0.936 ns at ss);
@@ -202,20 +211,20 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-- the layout and sign-off of the current RTL (relayout). Route-15, the layout of `2b09e23`, is finished (setup +0.185 ns at
-ss, hold +0.048 ns at ff on the flow's extraction, 0 router markers, 0 antenna nets), and its
-`make signoff` has not been run to its end (runs/route-15.rst);
-- the own clock check fails on route-14 at tt only, with 397 tree pins above 150 ps (worst
-  0.332 ns); at ss and ff it passes, with the port registers within +0.252 ns of the mean and
-  the SRAM input slew at 0.444 ns. The slow pins are the inputs of cluster buffers on the
-  H-tree's branch nets, each driven by one clkbuf_16 over 600 to 800 um. Sixteen changes
+- the own clock check fails on route-15 at ss, where `queue[2].u_queue.entry_q[28]_reg`, the
+  last stage of scan chain 4 and so the register of `scan_out[4]`, stands +0.423 ns from the
+  clk mean against 0.3 ns, and at tt, with 432 tree pins above 150 ps (worst 0.401 ns). The
+  ECO found no leaf nearer the mean within reach of that register. On route-14 it failed at tt
+  only, with 397 pins (worst 0.332 ns) and the port registers within +0.252 ns of the mean.
+  On route-14 the slow tt pins were the inputs of cluster buffers on the H-tree's branch nets,
+  each driven by one clkbuf_16 over 600 to 800 um. Sixteen changes
   against them were tried at the tree stage and dropped (runs/route-10.rst, runs/route-11.rst,
   runs/tree-trials-2.rst). The nearest splits the branch nets with copies of their drivers until
   each drives at most six loads within 300 um. On the stage's estimates it took the pins above
   150 ps from 424 to 18 (worst 0.165 ns), but put input port registers 0.331 ns from the mean
   and two SRAM clock pins just beyond 0.3 ns from their registers, against the check's 0.3 ns;
-- the clock tree misses its aim: route-14's finished tree has a mean of 4.339 ns and a spread of
-  0.796 ns at ss (route-6: 4.941 and 1.256 ns routed), against about 3.0 ns and 0.5 ns; halving
+- the clock tree misses its aim: route-15's finished tree has a mean of 4.426 ns and a spread of
+  0.989 ns at ss (route-14: 4.339 and 0.796 ns; route-6: 4.941 and 1.256 ns routed), against about 3.0 ns and 0.5 ns; halving
   the delay needs a wider distribution than the tree builder's binary H-tree;
 - the router itself still leaves its met4 detours at the SRAM pin stubs (208 markers after
   route-11's routing stage), which the repair stage removes; R11 holds for the repaired route
@@ -228,8 +237,8 @@ ss, hold +0.048 ns at ff on the flow's extraction, 0 router markers, 0 antenna n
   it was not done.
 
 Not checked: DRC density (the flow places no fill metal), and the inside of the SRAMs, which the
-deck and LVS read as black boxes. The margins are thin in two places: setup at ss is +0.020 ns and
-hold at ff +0.053 ns.
+deck and LVS read as black boxes. The hold margin at ff is thin: +0.046 ns on route-15 (setup at
+ss +0.184 ns), and +0.053 ns on route-14 (setup +0.020 ns).
 
 Weaknesses of the bench: a probe of the reset_mid run measured 12.476 ns per `clk` cycle against
 the 12.475 ns that the bench sets, so absolute cycle numbers drift by one in about 15,000 cycles.
