@@ -7,8 +7,9 @@ chip team needs to place it, connect its pins and supplies, and time it at the t
 behaviour is given in Puffin-TOF interface, and the reasons behind the floorplan and the budgets
 in Puffin-TOF plan (Floorplan, Timing budgets).
 
-Figures measured on the layout come from run route-9, whose routed, filled database is the one
-handed off (record of run views-route9).
+Figures measured on the layout come from run route-9, the layout of release 1.0, whose routed,
+filled database is the one handed off (record of run views-route9). The current checkout builds
+route-15 from the RTL of ``2b09e23``; its sign-off figures and open items are in Sign-off below.
 
 Views
 -----
@@ -384,33 +385,34 @@ Sign-off
 --------
 
 The block is not signed off. Sign-off needs a ``signoff run`` with SIGNOFF PASS and every own
-check of ``make signoff`` passing on the same run, and the own clock check fails on every routed
-run so far. The ``signoff run`` of route-9 gives SIGNOFF PASS on every check of the block's
-configuration, and its release run (release 1.0) passes the release bars. Those checks include
-timing in both modes at every corner, routing, antennas, DRC, LVS, electrical, clocks and IR drop.
+check of ``make signoff`` passing on the same run, and the own clock check fails on route-15,
+the layout of the current RTL. Its ``make signoff`` (record of run route-15, Sign-off) gave
+SIGNOFF PASS from ``signoff run`` with 29 checks, among them timing in both modes at every
+corner (setup +0.184 ns in func at ss, hold +0.046 ns at ff), routing, antennas, DRC, LVS,
+electrical, clocks and IR drop (1.16 %).
 
-The layout of route-9 is built from the RTL before two changes of the current RTL, which it
-therefore lacks. Its pending entries live 65 to 128 cycles, so a crossing with more than 64 ends
-on one station can lose bar hits, and a core reset just before the edge that ends a ring write
-can corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). Route-15
-is the layout of the current RTL. Its ``signoff run`` gives SIGNOFF PASS, and the own clock check
-fails on it at ss and tt.
+Release 1.0 builds route-9 from the RTL before ``2b09e23``, which lacks two changes of the
+current RTL. Its pending entries live 65 to 128 cycles, so a crossing with more than 64 ends on
+one station can lose bar hits, and a core reset just before the edge that ends a ring write can
+corrupt a constants word other than the addressed one (Puffin-TOF plan, Memories). Its
+``signoff run`` and its release run gave SIGNOFF PASS, and the own clock check fails on it, so it
+is not signed off either (Puffin-TOF plan, Release).
 
-The project's own checks leave these open (route-9, whose tree is route-6's):
+The project's own checks leave these open on route-15:
 
-- the own clock check fails at ss and tt. Port registers stand up to +0.509 ns from the ``clk``
-  mean at ss against 0.3 ns, two SRAM clock pins are +0.456 and -0.341 ns from their registers at
-  ss, and 213 clock-network pins (tree buffer inputs and diodes) are above 150 ps at tt. The
-  register clock pins themselves pass the sign-off limit;
+- the own clock check fails at ss and tt. At ss the output port register of ``scan_out[4]``
+  (``queue[2].u_queue.entry_q[28]_reg``, the last stage of scan chain 4) stands +0.423 ns from
+  the ``clk`` mean against 0.3 ns, in ``func`` and ``shift``; at tt 432 clock-network pins are
+  above 150 ps, worst 0.401 ns. The input port registers lie within +0.248 ns of the mean at ss,
+  the SRAM clock pins pass against their registers at every corner, the SRAM inputs reach
+  0.406 ns at ss against 0.5 ns, and the register clock pins pass sign-off's limit;
 - the clock tree misses its aim of half of route-5's insertion delay and a spread under 0.5 ns.
   The own clock check, which times the routed block with its full SDC (input driver and
-  derates), gives a ``clk`` mean of 4.943 ns at ss and a spread of 1.254 ns;
-- the router leaves 198 met4 detours at the SRAM pin stubs, which the flow's repair stage
-  redraws. The finished block has no router marker at the SRAM pins;
-- 10 global-route overflows after the tree and 11 at the end of its repair stage, all in router
-  cells with tracks.
+  derates), gives a ``clk`` mean of 4.426 ns at ss and a spread of 0.989 ns;
+- the router leaves 201 markers at the end of its own detailed route, and the pin access repair
+  leaves 11 along the SRAM edges; the ECO's pin access repair leaves none, and the finished block
+  has no router marker.
 
-The margins are thin in two places: setup at ss is +0.058 ns and the worst slew at ss is
-0.979 ns against 1 ns. The DRC deck's density rules are not checked, and the deck sees the SRAMs
-as black boxes. The IHP reference is a synthesized netlist, never laid out, and is held to its
-netlist-level checks only.
+The hold margin at ff is thin: +0.046 ns. The DRC deck's density rules are not checked, and the
+deck sees the SRAMs as black boxes. The IHP reference is a synthesized netlist, never laid out,
+and is held to its netlist-level checks only.
